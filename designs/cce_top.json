@@ -71,6 +71,7 @@
       "+test=restart",
       "+test=resync_load",
       "+test=hot_words",
+      "+test=pipeline_edges",
       "+test=latency",
       "+test=absent_refresh",
       "+test=replay"

@@ -206,6 +206,6 @@ Model checking
        with two stale words.
      - high
      - Core reset leaves the transmit sequence numbers as they are.
-     - link model (``link_restart_at_zero`` fails as expected); the bench
-       case, a device reset twice with its first cell lost, is not written
-       yet
+     - link model (``link_restart_at_zero`` fails as expected); bench run
+       ``restart`` (a remote device reset twice, its first cell after the
+       second reset lost)

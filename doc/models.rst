@@ -277,7 +277,11 @@ cell, which the cell format has no room for.
 Testbench case: the remote device model sends one cell after a reset, is
 reset again, and its first cell after the second reset arrives with a bad
 CRC. The device under test must count a gap, request a resync and end with
-the remote device's words.
+the remote device's words. The bench run ``restart`` does this after its
+restart at number 0. It checks that ``CRC_DROPS`` and ``GAPS`` each rise by
+one and that a resync request goes to the remote. The remote then answers
+with a resync start and its 16 status words in sequence, and the last
+``esq`` entry of each word must equal the remote's value.
 
 A grant sets the dirty bit when it is accepted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +307,14 @@ timing (``GRANT_DIRTY_AT_ISSUE``).
 
 Testbench case: a grant to a clean word of a peer in the cycle before the
 bank registers that peer's read, in both slot phases, then no further
-events, and a check that the grant arrives.
+events, and a check that the grant arrives. The bench run
+``pipeline_edges`` does this from the ports. Two waiting cells hold both
+cell slots while ``ftx_ready`` is low, so the peer's read follows the rise
+of ``ftx_ready`` by a fixed number of cycles. The grant is offered in every
+cycle from 6 before to 7 after the rise, and the rise comes at both cycle
+parities, which puts the read in both slot phases. Every grant must arrive
+in a cell. The run also checks that early grants ride in the read's cell and
+later ones in the next, so that the offsets straddle the read in each phase.
 
 Both halves are taken at r + 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +346,12 @@ either slot phase. The model passes with both halves at ``r + 5``
 Testbench case: reads at both edge parities after reset, each with a grant
 and a status change on words of the chosen peer and events for other words
 of the same SRAMs in the following slots, and a check of every word against
-the reference model.
+the reference model. The bench run ``pipeline_edges`` gives the chosen peer
+a changed word in each of the six SRAMs and then offers ten grants and ten
+status events for other peers of its bank, one of each per cycle, so the
+pipes take every slot after the read. The burst starts at six points around
+the read in each phase, and every cell is compared with the bench's
+prediction.
 
 Bypass of the packer's zero write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +373,10 @@ The slice's bypass covers every write of the SRAM, the packer's write-back
 included (``BYPASS_ZERO_WRITE``).
 
 Testbench case: a grant to a word in the first read slot after a packer read
-of that word.
+of that word. The bench run ``pipeline_edges`` sweeps a second grant to the
+word that the read takes over the same cycles as the clean-word case, in
+both phases. A grant counted twice shows as a cell that carries more grants
+than were given.
 
 Resync after a lost cell each way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

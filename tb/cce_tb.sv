@@ -582,6 +582,7 @@ module cce_tb;
     record.request = saw_request;
     record.start = saw_start;
     record.seq = seq;
+    record.data = cell_data;
     tx_log.push_back(record);
     check_rate(beat0);
   endfunction
@@ -751,6 +752,37 @@ module cce_tb;
     command.data = data;
     command.gap = gap;
     rx_commands.push_back(command);
+  endfunction
+
+  // A remote device with its own status words: control entries, then its words s and 8 + s, where s is bits 2:0 of
+  // the cell's number, as the device itself would choose them after a resync.
+  logic [63:0] remote_words [16];
+
+  function automatic void remote_state_cell(input int source, input bit request, input bit start, input bit bad_crc);
+    logic [77:0] entries [6];
+    logic [511:0] cell_data;
+    logic [11:0] seq;
+    int count;
+    seq = remote_seq[source];
+    remote_seq[source] = seq + 12'd1;
+    for (int i = 0; i < 6; i++)
+      entries[i] = make_entry(WORD_EMPTY, 7'(source), '0);
+    count = 0;
+    if (request) begin
+      entries[count] = make_entry(WORD_REQUEST, 7'(source), '0);
+      count++;
+    end
+    if (start) begin
+      entries[count] = make_entry(WORD_START, 7'(source), '0);
+      count++;
+    end
+    entries[count] = make_entry(7'(seq[2:0]), 7'(source), remote_words[seq[2:0]]);
+    entries[count + 1] = make_entry(7'(8 + seq[2:0]), 7'(source), remote_words[8 + seq[2:0]]);
+    cell_data = seal_cell(seq, entries);
+    if (bad_crc)
+      cell_data[0] = ~cell_data[0];
+    rx_beat(1'b1, cell_data[511:256], 2);
+    rx_beat(1'b0, cell_data[255:0], 0);
   endfunction
 
   function automatic void expand_command(input rx_command_t command);
@@ -1953,7 +1985,9 @@ module cce_tb;
     logic [PEERS-1:0] peers;
     int remote;
     int first_cell;
+    int found;
     logic [7:0] gaps_before;
+    logic [7:0] crc_before;
 
     wait_run("restart");
     power_on();
@@ -1983,6 +2017,43 @@ module cce_tb;
     ring_expect(NODE_RX, REG_GAPS, gaps_before, "GAPS after the remote's restart");
     if (find_cell(remote, first_cell, 1'b0, 1'b1) < 0)
       fail("the restarted remote's request got no resync start");
+
+    // remote reset twice, its first cell after the second reset lost
+    ring_read(NODE_RX, REG_GAPS, gaps_before);
+    ring_read(NODE_RX, REG_CRC_DROPS, crc_before);
+    record_outputs = 1'b1;
+    esq_seen.delete();
+    for (int w = 0; w < 16; w++)
+      remote_words[w] = '0;
+    remote_state_cell(remote, 1'b1, 1'b1, 1'b0);
+    wait_quiet_receive();
+    first_cell = tx_log.size();
+    remote_state_cell(remote, 1'b1, 1'b1, 1'b1);
+    for (int w = 0; w < 16; w++)
+      remote_words[w] = random64();
+    remote_state_cell(remote, 1'b0, 1'b0, 1'b0);
+    wait_quiet_receive();
+    ring_expect(NODE_RX, REG_CRC_DROPS, crc_before + 1, "CRC_DROPS after the remote's lost start");
+    ring_expect(NODE_RX, REG_GAPS, gaps_before + 1, "GAPS after the remote's lost start");
+    wait_request(remote, first_cell, 400);
+
+    // resync answered with the remote's whole state
+    remote_state_cell(remote, 1'b0, 1'b1, 1'b0);
+    for (int k = 1; k < 8; k++)
+      remote_state_cell(remote, 1'b0, 1'b0, 1'b0);
+    wait_quiet_receive();
+    record_outputs = 1'b0;
+    for (int w = 0; w < 16; w++) begin
+      found = -1;
+      foreach (esq_seen[k])
+        if (int'(esq_seen[k][70:64]) == remote && int'(esq_seen[k][77:71]) == w)
+          found = k;
+      if (found < 0)
+        fail($sformatf("status word %0d of the reset remote never reached esq after its resync", w));
+      else if (esq_seen[found][63:0] != remote_words[w])
+        fail($sformatf("status word %0d of the reset remote ends at %h on esq, the remote holds %h", w,
+                       esq_seen[found][63:0], remote_words[w]));
+    end
     check_drained("restart", 1'b1);
     finish_run();
   end
@@ -2301,6 +2372,184 @@ module cce_tb;
     finish_run();
   end
 
+  // PACKER READ EDGES
+  // Two filler cells hold both cell slots while ftx_ready is low, so the target peer is chosen a fixed number of
+  // cycles after ftx_ready rises. A grant offered at each cycle around that rise meets the bank's read at each cycle
+  // of its timing, and a release one cycle later moves the read into the other slot phase.
+  localparam int EDGE_CLEAN = 0;            // one grant to a clean word of the target
+  localparam int EDGE_AGAIN = 1;            // a second grant to the grant word that the read takes
+  localparam int EDGE_FIRST = -6;
+  localparam int EDGE_LAST = 7;
+  localparam int EDGE_STEPS = EDGE_LAST - EDGE_FIRST + 1;
+  localparam int EDGE_BURST = 10;
+
+  string edge_kind_name [2] = '{"grant to a clean word", "second grant to the word read"};
+  int edge_fillers [2];
+  int edge_target;
+  int edge_others [$];
+
+  // Grants of one flow in a cell, or -1 when the cell does not hold its word.
+  function automatic int flow_count(input logic [511:0] cell_data, input int flow);
+    logic [77:0] entry;
+    for (int i = 0; i < 6; i++) begin
+      entry = cell_entry(cell_data, i);
+      if (int'(entry[77:71]) == 16 + flow / 32)
+        return int'(entry[2 * (flow % 32) +: 2]);
+    end
+    return -1;
+  endfunction
+
+  task automatic hold_slots();
+    ftx_mode = READY_LOW;
+    foreach (edge_fillers[i])
+      toggle_status(edge_fillers[i], $urandom_range(FLOWS - 1), 0);
+    wait_cycles(40);
+  endtask
+
+  task automatic align_release(input int phase);
+    while (int'(cycle % 2) != phase)
+      @(posedge clk);
+  endtask
+
+  task automatic edge_trial(input int kind, input int phase, input int offset, input int flow, output int count,
+                            output int latency);
+    int release_cycle;
+    int first_cell;
+    int found;
+
+    // target waiting behind the filler cells
+    hold_slots();
+    if (kind == EDGE_AGAIN)
+      push_grant(edge_target, flow, 0);
+    else
+      toggle_status(edge_target, $urandom_range(511), 0);
+    wait_cycles(40);
+    first_cell = tx_log.size();
+
+    // slot freed, grant at the chosen offset
+    align_release(phase);
+    release_cycle = 0;
+    for (int step = EDGE_FIRST; step <= EDGE_LAST; step++) begin
+      if (step == 0) begin
+        ftx_mode = READY_HIGH;
+        release_cycle = int'(cycle);
+      end
+      if (step == offset)
+        push_grant(edge_target, flow, 0);
+      @(posedge clk);
+    end
+    wait_quiet("pipeline edges, one grant");
+
+    count = -1;
+    latency = -1;
+    found = find_cell(edge_target, first_cell, 1'b0, 1'b0);
+    if (found < 0) begin
+      fail($sformatf("no cell to peer %0d after its slot was freed", edge_target));
+    end else begin
+      count = flow_count(tx_log[found].data, flow);
+      latency = tx_log[found].beat0 - release_cycle;
+    end
+    if (m_owed[edge_target][flow] != 0)
+      fail($sformatf("a grant to flow %0d of peer %0d offered %0d cycles from the release never arrived in a cell",
+                     flow, edge_target, offset));
+  endtask
+
+  // The target holds a word in every SRAM, and the other peers of its bank take every slot after its read.
+  task automatic halves_trial(input int phase, input int burst_offset);
+    int others;
+
+    exact = 1'b1;
+    hold_slots();
+    toggle_status(edge_target, $urandom_range(511), 0);
+    toggle_status(edge_target, 512 + $urandom_range(511), 0);
+    for (int sram = 2; sram < 6; sram++)
+      push_grant(edge_target, 256 * (sram - 2) + $urandom_range(255), 0);
+    wait_cycles(40);
+
+    align_release(phase);
+    others = 0;
+    for (int step = EDGE_FIRST; step <= EDGE_LAST + EDGE_BURST; step++) begin
+      if (step == 0)
+        ftx_mode = READY_HIGH;
+      if (step >= burst_offset && others < EDGE_BURST) begin
+        push_grant(edge_others[others], 256 * ((others + burst_offset) & 3) + $urandom_range(255), 0);
+        toggle_status(edge_others[EDGE_BURST + others], 512 * ((others + burst_offset) & 1) + $urandom_range(511), 0);
+        others++;
+      end
+      @(posedge clk);
+    end
+    wait_quiet("pipeline edges, halves");
+    exact = 1'b0;
+  endtask
+
+  initial begin : test_pipeline_edges
+    logic [PEERS-1:0] peers;
+    int count [2][2][EDGE_STEPS];
+    int latency [2][2][EDGE_STEPS];
+    int first_after [2][2];
+    int carried;
+    int first_cell;
+
+    wait_run("pipeline_edges");
+    power_on();
+    edge_fillers[0] = 1;
+    edge_fillers[1] = 2;
+    edge_target = 4;
+    peers = '0;
+    peers[1] = 1'b1;
+    peers[2] = 1'b1;
+    peers[4] = 1'b1;
+    for (int p = 8; p < PEERS; p += 4) begin
+      peers[p] = 1'b1;
+      edge_others.push_back(p);
+    end
+    configure(peers, 7'h15, 0, 1'b1);
+    wait_quiet("pipeline edges, reset state");
+
+    // one grant at every cycle around the read, both slot phases
+    for (int kind = EDGE_CLEAN; kind <= EDGE_AGAIN; kind++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++)
+          edge_trial(kind, phase, offset, $urandom_range(255), count[kind][phase][offset - EDGE_FIRST],
+                     latency[kind][phase][offset - EDGE_FIRST]);
+
+    // grants up to one offset ride in the read's cell, later ones in the next, and the sweep holds both
+    for (int kind = EDGE_CLEAN; kind <= EDGE_AGAIN; kind++) begin
+      carried = (kind == EDGE_CLEAN) ? 1 : 2;
+      for (int phase = 0; phase < 2; phase++) begin
+        first_after[kind][phase] = EDGE_LAST + 1;
+        for (int offset = EDGE_LAST; offset >= EDGE_FIRST; offset--)
+          if (count[kind][phase][offset - EDGE_FIRST] != carried)
+            first_after[kind][phase] = offset;
+        for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++)
+          if ((offset < first_after[kind][phase]) != (count[kind][phase][offset - EDGE_FIRST] == carried))
+            fail($sformatf("%s, phase %0d: offered at %0d, it rode in the read's cell, and one offered earlier did not",
+                           edge_kind_name[kind], phase, offset));
+        if (first_after[kind][phase] <= EDGE_FIRST || first_after[kind][phase] > EDGE_LAST)
+          fail($sformatf("%s, phase %0d: offsets %0d to %0d do not straddle the read", edge_kind_name[kind], phase,
+                         EDGE_FIRST, EDGE_LAST));
+        foreach (latency[kind][phase][k])
+          if (latency[kind][phase][k] != latency[EDGE_CLEAN][0][0])
+            fail($sformatf("%s, phase %0d, offset %0d: beat 0 %0d cycles after the release, %0d in the first trial",
+                           edge_kind_name[kind], phase, EDGE_FIRST + k, latency[kind][phase][k],
+                           latency[EDGE_CLEAN][0][0]));
+        $display("pipeline edges: %s, phase %0d, offered from %0d on it misses the read", edge_kind_name[kind], phase,
+                 first_after[kind][phase]);
+      end
+    end
+    if (first_after[EDGE_CLEAN][0] == first_after[EDGE_CLEAN][1])
+      fail("both releases put the read in the same slot phase");
+
+    // other words of the same SRAMs in the slots after the read
+    first_cell = tx_log.size();
+    for (int phase = 0; phase < 2; phase++)
+      for (int burst = -3; burst <= 2; burst++)
+        halves_trial(phase, first_after[EDGE_CLEAN][phase] + burst);
+    $display("pipeline edges: %0d cells with the pipes busy after the read", tx_log.size() - first_cell);
+    check_drained("pipeline edges", 1'b1);
+    finish_run();
+  end
+
   // Replay of a received stream from the reference model, with its exact outputs and counters.
   logic [271:0] replay_beats [0:4095];
   logic [77:0] replay_esq [0:4095];
@@ -2458,7 +2707,8 @@ module cce_tb;
     $display("test %0s, %0d peers", test_name, PEERS);
     if (test_name != "workload" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "backpressure" &&
         test_name != "errors" && test_name != "restart" && test_name != "resync_load" && test_name != "hot_words" &&
-        test_name != "latency" && test_name != "absent_refresh" && test_name != "replay") begin
+        test_name != "latency" && test_name != "absent_refresh" && test_name != "replay" &&
+        test_name != "pipeline_edges") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -45,6 +45,7 @@ package cce_tb_pkg;
     logic start;
     logic [47:0] words;
     logic [11:0] seq;
+    logic [511:0] data;
   } sent_cell_t;
 
   // CELL CRC
