@@ -57,7 +57,9 @@ Runs
 ----
 
 Each run is one ``+test=NAME`` entry of the bench in ``designs/cce_top.json``.
-The findings are those of the design review table.
+The findings are those of the design review table. Runs that cover a
+counterexample of the bank pipeline model are listed in the protocol models
+note, section "Counterexamples and fixes".
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +117,14 @@ The findings are those of the design review table.
        dropped (or, at P = 32, source 127 taken)
      - R3, R10
    * - ``restart``
-     - a remote restarts mid-traffic with a request and a start at number 0
+     - a remote restarts mid-traffic with a request and a start at number 0;
+       then the remote is reset twice, and its first cell after the second
+       reset has a bad CRC
      - words kept, ``GAPS`` unchanged, a resync start and then all 16 status
-       words sent to it
-     - R3
+       words sent to it; after the lost cell ``CRC_DROPS`` and ``GAPS`` one
+       higher, a resync request to the remote, and each of its status words
+       last seen on ``esq`` equal to the remote's value once it answers
+     - R3, M1
    * - ``resync_load``
      - grants and status events for one peer at its bank's full rate, resync
        requests from it in and out of sequence
@@ -132,6 +138,17 @@ The findings are those of the design review table.
      - exact cells and round-robin order, no cell for a status event that
        changes no bit, both words sent often, grants all accounted for
      - R7, R4
+   * - ``pipeline_edges``
+     - both cell slots held by waiting cells, then one grant offered at each
+       cycle from 6 before to 7 after the rise of ``ftx_ready`` that lets the
+       next peer be read, to a clean word or to the word being read, with the
+       rise at both cycle parities; then a changed word in all six SRAMs of
+       the peer and events for 20 other peers of its bank in the slots
+       around its read
+     - every grant arrives in a cell and none is counted twice, the offsets
+       straddle the read in both slot phases, beat 0 a fixed time after the
+       rise; every cell exact while the pipes are busy after the read
+     - bank model counterexamples
    * - ``latency``
      - saturation before the enable, single events to idle peers, a freed
        slot after a stall, ``TOKEN_DEPTH`` 1 and 0, ``TX_ENABLE`` cleared
@@ -187,3 +204,317 @@ follows.
   four queues of four and the input register.
 - Received cells carry the same source in every entry; only entry 0's is
   read.
+- With both cell slots held by cells waiting at the pins, a peer is chosen
+  a fixed number of cycles after the beat 1 that frees a slot, and the
+  plan's read timing is fixed from that choice. The bench therefore places
+  events relative to the rise of ``ftx_ready`` and judges from the cells
+  where the read fell, without looking inside the design.
+
+Layout checks
+-------------
+
+``scripts/check_floorplan.py`` holds a level's placed or routed database and
+its flow settings to the floorplan and scan targets that ``signoff`` does not
+measure. It starts ``openroad -python`` itself. CI runs the self-test and the
+check of the bank's placement.
+
+.. code-block:: none
+
+   scripts/check_floorplan.py cce_bank build/cce_bank/placed.odb
+   scripts/check_floorplan.py --final cce_top build/cce_top/final.odb
+   scripts/check_floorplan.py --self-test
+
+Each check prints PASS or FAIL with its figure or its faults, and the last
+line is ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL``. A database that cannot be
+read fails, and so does a check that stops on an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Levels
+     - Rule
+   * - utilization
+     - bank, rx
+     - Standard-cell area, taps and buffers in and fill and decap out, over
+       the core less the SRAM outlines: 53% in the bank and 55% in rx. A
+       placed database may stand 6 points below the target and 1 above it,
+       because the clock tree and hold repair add cells later. With
+       ``--final`` it must be within 1 point.
+   * - keep-outs
+     - all
+     - Every SRAM or partition has a halo, and no row or placed cell enters it.
+   * - pin sides
+     - all
+     - Bank: every pin on the east (spine) edge. rx: ``frx_*`` east and the
+       rest west, each pin inside the band between the keep-outs of the SRAM
+       rows, and on the west edge ``esq_*`` lowest, then ``icm_*``, then the
+       rest. Top: ``ftx_*`` in the upper half of the east edge, ``frx_*`` in
+       the lower half, ``gnt_*`` and ``fst_*`` in the upper half of the west
+       edge, ``icm_*`` and ``esq_*`` in the lower half, and ring, clocks,
+       resets and scan on the north edge. A port that the targets do not
+       name fails, and every pin must touch the die edge.
+   * - macro orientation
+     - bank, rx
+     - From west to east, the SRAMs of each row have their pins on the east,
+       west and east sides (bank) or the east and west sides (rx), so the
+       grant SRAMs and the rx pairs face each other. The read data pins of
+       every SRAM are at its edge nearest the band, and its pins face at
+       least 5 um of core.
+   * - macro rows
+     - bank, rx
+     - Three SRAMs (bank) or two (rx) along each of the north and south core
+       edges, within 0.1 um. The bank's rows start at the west core edge and
+       leave a spine column of at least 18 um, wider than the 15 um strip
+       that overflowed in the first trial placement. The rx rows reach both
+       side edges. The band between the rows' keep-outs is at least 27 um in
+       the bank, where the 556 wires of the grant SRAMs turn toward the spine
+       on M4 tracks of 0.048 um, and 25 um in rx, where the 259 fabric pins
+       stand at 0.096 um.
+   * - grant channels
+     - bank
+     - The channel between the grant SRAMs of each row, from the SRAMs to the
+       core edge, lies inside a hard placement blockage and holds no cell
+       other than taps, fill and decap.
+   * - partition orientation
+     - top
+     - Every bank has its pins toward the spine and its bus pins in the half
+       nearest the die's middle. ``u_rx`` has ``frx_*`` on its east side and
+       ``esq_*`` and ``icm_*`` on its west side.
+   * - channels
+     - top
+     - From every side of every partition, the free core across to the next
+       partition or to the core edge is at most 12 um, in x and in y. The
+       packer's area, the east column above ``u_rx``, is logic and not a
+       channel.
+   * - outline
+     - top
+     - Die width over height from 1.15 to 1.25.
+   * - scan chains
+     - all
+     - Each chain of ``SCAN_CHAIN_CLOCKS`` runs from its ``scan_in`` to its
+       ``scan_out`` through scan flops of its own clock, with no plain flop
+       left and no chain that branches, loops or ends on a synchronizer's
+       first stage. At the top, chains 2 to 11 run through buffers only to
+       and from ``u_bank0`` to ``u_bank3`` and ``u_rx``.
+   * - routing layers
+     - all
+     - ``MAX_ROUTING_LAYER`` and every pin up to M5 in a partition and M7 at
+       the top, with supplies up to M5 and M9.
+   * - slvt share
+     - all
+     - Cells whose master contains ``_ASAP7_75t_SL`` are at most 35% of the
+       standard cells. Taps, fill and decap have no threshold choice and are
+       not counted.
+
+The self-test reads the DEF cases ``tests/cases/cce_*.def`` with stand-in
+partition views in ``tests/cases/floorplan_partitions.lef``, all written by
+``python3 tests/cases/floorplan_cases.py``. Each case breaks one or a few
+rules. The check must report every fault that the case lists and pass the
+rules that it keeps, and the test also fails when some check of a level
+fails in no case. The cases are far too small to reach the utilization
+targets, so only a real database shows that check passing.
+
+Gate-level checks
+-----------------
+
+Two checks of our own run on netlists in Icarus Verilog with the kit's cell
+models: a scan shift through every chain, and a four-state simulation of the
+reset in which no control output may be unknown. Each level's netlist is
+written from its database by OpenROAD, or read as synthesis wrote it.
+
+Cell models
+~~~~~~~~~~~
+
+The kit has Verilog models for its RVT cells only. The LVT and SLVT cells
+have the same functions, so every cell is simulated with its RVT model, read
+from the kit's folder at run time. The models have no delays. A flop behind a
+clock gate or a clock buffer then sees its edge one simulation step after a
+flop on the root net, and in a shift it would take its neighbour's new value.
+Each flop is therefore wrapped with a 20 ps clock-to-output delay
+(``tb/gate/flop_delay.v``). The 256x64 SRAM has a model of its own
+(``tb/gate/fakeram_256x64.sv``) because the kit's model ORs writes into the
+word and its timing block does not parse in Icarus. The 64x256 SRAM uses the
+testbench's model. Tap, filler and decap cells are left out.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` first counts the scan flops of each clock domain.
+Each flop's clock pin is traced back through buffers and the CLK pins of
+clock gates to a port, and every flop must reach a chained clock. Each
+``scan_in`` port is followed through buffers to the first flop or block pin
+that it reaches, which gives the chain's domain and its expected length. The
+chains together must hold every scan flop of the design.
+
+The simulation holds ``scan_en`` high, gives every clock port the 100 MHz
+shift clock and drives each ``scan_in`` with 8 zeros, 64 pseudo-random bits
+(a different pattern for each chain) and zeros after that. SDFH flops have
+only QN, so a chain of N flops returns its input N cycles later, inverted
+when N is odd. The shifted length is the delay at which the pattern comes out
+whole with that inversion, every later bit known and matching. It must equal
+the flop count. A chain that is cut anywhere gives unknown or constant bits
+instead, and the pattern is not seen.
+
+At the top, chains 0 and 1 are the top's own, and chains 2 to 11 run from the
+top's ports through port buffers to the scan ports of ``u_bank0`` to
+``u_rx`` (the plan, Clocks, resets and test). The top's stitching ends at the
+block ports, and so does its check: each block is replaced by one shift
+register a chain, of the length and clock found in the block's netlist, and
+the blocks' own runs shift their real chains. With ``--flat`` the blocks'
+netlists are simulated inside the top instead. That run passed on the placed
+databases too, but takes 7 minutes against under one.
+
+Results on the placed databases of trial 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Domain
+     - Flops
+     - Shifted
+     - Result
+   * - ``cce_bank``
+     - 0, 1
+     - clk, ring_clk
+     - 3,743, 54
+     - 3,743, 54
+     - pass (60 s)
+   * - ``cce_rx``
+     - 0, 1
+     - clk, ring_clk
+     - 4,010, 47
+     - 4,010, 47
+     - pass (67 s)
+   * - ``cce_top``
+     - 0, 1
+     - clk, ring_clk
+     - 2,197, 67
+     - 2,197, 67
+     - pass (34 s)
+   * - ``cce_top``
+     - 2 to 9
+     - ``u_bank0`` to ``u_bank3``, clk and ring_clk
+     - 3,743 and 54 each
+     - 3,743 and 54 each
+     - pass
+   * - ``cce_top``
+     - 10, 11
+     - ``u_rx``, clk and ring_clk
+     - 4,010, 47
+     - 4,010, 47
+     - pass
+
+The 12 chains of the device hold 21,509 flops. The self-test
+(``--self-test``) leaves the SI pin of the middle flop of the level's first
+chain open, bypasses the middle flop of its second chain, and at the top
+ties one block chain low at the block's pin. It passes only when the
+first and the tied chain lose the pattern and the second comes out exactly
+one flop short. On the bank, chain 0 lost the pattern and chain 1 shifted 53
+of its 54 flops. On the top, chains 0 and 2 lost the pattern and chain 1
+shifted 66 of 67.
+
+Reset
+~~~~~
+
+``scripts/reset_sim.py`` simulates the netlists, not the RTL. In RTL
+simulation an unknown ``if`` condition takes the else branch, so an unknown
+enable or state can vanish where the gates would carry it on. In the netlist,
+flops without reset start unknown and every gate passes unknowns on as the
+kit's models do. Icarus would also have to drop the RTL's concurrent
+assertions. The top's synthesized netlist holds the blocks as black
+boxes, so the blocks' netlists are read with it and the whole device is
+simulated, about 109,000 cells in under 1.5 minutes.
+
+The harness (``tb/gate/reset_tb.sv``) runs ``clk`` at 1.176 ns and
+``ring_clk`` at 10 ns from 333 ps, so that no edges of the two meet. Both
+reset pins are low from power-up. ``rst_n`` rises 32 core cycles later and
+``ring_rst_n`` 8 ring cycles later, each away from an edge of its clock. The
+other inputs are idle from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Value
+   * - ``gnt_valid``, ``fst_valid``, ``frx_valid``, ``ring_in_valid``, ``scan_en``
+     - 0
+   * - ``ftx_ready``, ``icm_ready``, ``esq_ready``
+     - 1
+   * - payloads, ``frx_sop``, ``ring_in_data``, ``scan_in``
+     - 0
+
+From 8 cycles of its own clock after its reset pin falls, the delay that the
+testbench also allows, until 600 core cycles after both pins have risen
+(past the SRAM clear and about 60 ring cycles), every output below must be 0
+or 1 at each falling core edge. The ports that the interface specification
+(Resets) holds low during a reset must also be low while that reset lasts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Known
+     - Low in reset
+   * - ``gnt_ready``, ``fst_ready``, ``frx_ready``, ``ftx_valid``, ``icm_valid``, ``esq_valid``
+     - yes
+     - core
+   * - ``ftx_sop``
+     - yes
+     - no
+   * - ``ring_out_valid``
+     - yes
+     - ring
+
+The data outputs are only reported. ``ftx_dest``, ``ftx_data``,
+``icm_entry`` and ``esq_entry`` carry unknown bits throughout, which is
+allowed since they are read only with their valid (for ``ftx_data`` see
+Protocol models, Core reset restarts the transmit numbers). ``ring_out_data``
+is known. ``scan_out`` is known in the synthesized netlists and unknown in
+the placed ones, where it is the output of a data flop.
+
+The check passed on the synthesized netlists (54 s) and on the placed
+databases of trial 1 (84 s). Its self-test (``--self-test``) traces
+``ftx_valid`` back to its flop (``ftx_valid_reg`` in the top) and leaves that
+flop's D pin open. The run then reported ``ftx_valid`` unknown from core
+cycle 9 and failed, as it must.
+
+Commands
+~~~~~~~~
+
+Each command takes netlists (``.v``) or databases (``.odb``), the top's
+blocks included, and writes its run folder under ``build/gate``:
+
+.. code-block:: none
+
+   scripts/scan_shift.py build/cce_bank/final.odb
+   scripts/scan_shift.py build/cce_rx/final.odb
+   scripts/scan_shift.py build/cce_top/final.odb build/cce_bank/final.odb build/cce_rx/final.odb
+   scripts/scan_shift.py --self-test build/cce_bank/final.odb
+   scripts/reset_sim.py build/cce_top/synth.v build/cce_bank/synth.v build/cce_rx/synth.v
+   scripts/reset_sim.py build/cce_top/final.odb build/cce_bank/final.odb build/cce_rx/final.odb
+   scripts/reset_sim.py --self-test build/cce_top/synth.v build/cce_bank/synth.v build/cce_rx/synth.v
+
+The last line of each is ``PASS`` or ``FAIL``, and a failure exits with 1.
+A run that cannot read a netlist, finds a cell without a model or gets no
+result from the simulator fails too.
+
+Limits
+~~~~~~
+
+- Both simulations are zero-delay. Shift timing, hold at the shift clock and
+  the ``scan_en`` tree are left to the sign-off's shift mode.
+- Only shift is simulated. Capture is not, and the clock gates' SE pins are
+  covered only in that gated flops must shift for their chain to pass.
+- The shift run gives both clocks the same edges.
+- Chains are checked by length, not by member. A chain that held one flop of
+  the other domain in place of one of its own would still pass.
+- The top's default run takes the blocks' chains from their netlists, so the
+  blocks' runs must be made on the same databases.
+- The reset run covers one reset of both domains from power-up with idle
+  inputs. A reset of one domain alone, in traffic, is the testbench's.
+- The kit's gate models pass unknowns on pessimistically where paths
+  reconverge, so a reported unknown needs a look at its cone before it is
+  taken as a design fault. None has been reported so far.
