@@ -141,34 +141,38 @@ module cce_packer
   // The properties are plain expressions, because the simulators in use accept
   // neither sequence delays nor implication in every form. A check whose
   // window spans a core reset is skipped, and the reset history below exists
-  // for that alone.
+  // for that alone. Nothing is checked before the first core reset, since the
+  // reset synchronizer and the banks' bus registers start unknown.
   logic [9:0] reset_history;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[8:0], core_reset};
+    if (core_reset)
+      reset_seen <= 1'b1;
   end
 
   // A pick made while no other cell is in flight finds the beat registers
   // free, so its first beat is presented exactly eight cycles after the pick
   // register is loaded.
   pick_to_first_beat: assert property (
-    @(posedge clk) disable iff (core_reset || |reset_history)
+    @(posedge clk) disable iff (core_reset || |reset_history || !reset_seen)
       !$past(pick && cells_in_flight == 2'd0, 9) || ftx_valid && ftx_sop && ftx_dest == $past(grant_index, 9)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bus_check
     first_half_on_time: assert property (
-      @(posedge clk) disable iff (core_reset || |reset_history)
+      @(posedge clk) disable iff (core_reset || |reset_history || !reset_seen)
         $past(read_valid[bank], 6) == (bus_valid[bank] && bus_sop[bank])
     );
 
     second_half_on_time: assert property (
-      @(posedge clk) disable iff (core_reset || |reset_history)
+      @(posedge clk) disable iff (core_reset || |reset_history || !reset_seen)
         $past(read_valid[bank], 7) == (bus_valid[bank] && !bus_sop[bank])
     );
 
     idle_bus_zero: assert property (
-      @(posedge clk) disable iff (core_reset)
+      @(posedge clk) disable iff (core_reset || |reset_history || !reset_seen)
         bus_valid[bank] || bus_data[bank] == '0
     );
   end

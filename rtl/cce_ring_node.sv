@@ -248,14 +248,28 @@ module cce_ring_node (
 
   // CROSSING STABILITY
   // The core samples the access fields, and the ring samples the response,
-  // two flops after the handshake edge, so both sides must hold them.
+  // two flops after the handshake edge, so both sides must hold them. Nothing
+  // is checked before each side's first reset.
+  logic ring_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset)
+      ring_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      core_reset_seen <= 1'b1;
+  end
+
   request_fields_held: assert property (
-    @(posedge ring_clk) disable iff (ring_reset)
+    @(posedge ring_clk) disable iff (ring_reset || !ring_reset_seen)
       !(ring_request && $past(ring_request)) || ring_write == $past(ring_write) && ring_addr == $past(ring_addr) && ring_wdata == $past(ring_wdata)
   );
 
   response_fields_held: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (core_reset || !core_reset_seen)
       !(core_acknowledge && $past(core_acknowledge)) || core_error == $past(core_error) && core_rdata == $past(core_rdata)
   );
 
