@@ -187,6 +187,48 @@ Second round
        database before the tree is frozen.
      - ``doc/constraints.rst``; port timing at 647 ps on the base database
 
+Floorplan change
+----------------
+
+The partition floorplans were redrawn after the first placement. The cases
+below come from the trial routes' congestion reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In the bank's first floorplan the reader's entry select sat in the
+       grant channel at (30, 12) um and drove ``bus_data[115]`` at the east
+       pins, level with two SRAMs. Only M5, north and south, is free over an
+       SRAM, so the wire has no sideways track: 8,545 of 12,617 overflow in
+       trial-1 was on cells of zero horizontal capacity. A status row facing
+       a spine column (trial-2) did the same, 20,131.
+     - high
+     - Grant SRAMs fill the north edge as two facing pairs, status SRAMs
+       the south corners facing inward, so that no logic stands level with
+       an SRAM outside its own narrow channel, and pins stand on the band.
+     - run trial-3, overflow 0; ``scripts/check_floorplan.py`` rules macro
+       rows and grant channels
+   * - F2
+     - In the receive partition's first floorplan both pairs stood in the
+       upper part and all 2,048 data pins faced one 28 um channel, which
+       opens only to the south. The upper pair's 1,024 wires pass the lower
+       pair's to reach the logic: 28,026 overflow in trial-1.
+     - high
+     - One pair on the north edge and one, flipped, on the south edge, each
+       holding one half of every cell, with the band between them. The
+       vertical layers keep 0.15 of their capacity back in global routing.
+       This moves the plan's logic from the south edge to the middle and the
+       received words' pins up to the band (R6).
+     - runs trial-2 and trial-3, overflow 834 and then 60; flow global
+       route; ``scripts/check_floorplan.py`` rules pin sides and macro rows
+
 Model checking
 --------------
 

@@ -324,7 +324,7 @@ Floorplan
                     north: clocks, resets, ring, scan
    +----+----------------+----+----------------+----+------------+
    | TW |  u_bank0  R0   | S  |  u_bank1  MY   |    |  packer    |  east: ftx_*
-   |    |  SRAMs west    | P  |  SRAMs east    |    |            |
+   |    |  pins east     | P  |  pins west     |    |            |
    |    +----------------+ I  +----------------+    +------------+
    |    |  u_bank2  MX   | N  |  u_bank3  R180 |    |  u_rx      |
    |    |                | E  |                |    |            |  east: frx_*
@@ -335,24 +335,32 @@ Floorplan
   pins, so each bank is the same distance from the arbiter. Events cross
   from the west strip over ``u_bank0`` and ``u_bank2`` on M6 and M7, and the
   merged entry bus crosses ``u_bank1`` and ``u_bank3`` to the packer.
-- A bank is about 85 x 112 um. Its six SRAMs (16.72 x 42 um each, 4,213 um²)
-  stand in two rows of three on the side away from the spine, with pins
-  toward the logic and a channel at each pin edge for the slice. The
-  remaining 5,307 um² at 53% take about 2,810 um² of cells.
-- ``u_rx`` is about 80 x 140 um. Its four SRAMs (33.25 x 46.8 um each) stand as
-  two facing pairs, 66.5 um plus a central pin channel wide and 93.6 um tall,
-  in the upper part. Its logic runs along the south edge. At 55% the
-  4,976 um² outside the SRAMs take about 2,740 um² of cells.
-- The die is about 285 x 240 um (1.19:1): a west strip, two banks and the
-  spine (182 um), a 12 um channel and the 80 um east column across, and two
-  banks and the spine (236 um) up.
+- A bank is 83.16 x 126.36 um. Its six SRAMs (16.72 x 42 um each,
+  4,213 um²) cannot be crossed sideways, since only M5, which runs north and
+  south, is free over them. The four grant SRAMs fill the north edge as two
+  facing pairs, each pair's pins in a 7.3 um channel that opens into a logic
+  band across the middle, and the two status SRAMs stand in the south
+  corners facing inward. No logic stands level with an SRAM except the
+  slices in the grant channels. Every pin is on the east edge within the
+  band. The 5,945 um² outside the SRAMs take about 3,150 um² of cells at 53%.
+- ``u_rx`` is 96.12 x 126.36 um. Its four SRAMs (33.25 x 46.8 um each) stand
+  as two facing pairs, one on the north edge and one, flipped, on the south
+  edge, each across a 28 um channel that opens into the logic band across the
+  middle. A pair holds one half of every cell (``u_sram0`` with ``u_sram2``,
+  ``u_sram1`` with ``u_sram3``), so the SRAMs that share write data and meet
+  in the read select face each other. The pins stand on the band, fabric
+  cells on the east edge and received words on the west, status words
+  lowest. The south edge has no pin. At 55% the 5,550 um² outside the SRAMs
+  take about 3,050 um² of cells.
+- The die is 300.46 x 257.04 um (1.17:1): an 11.9 um west strip, two banks
+  and the 12 um spine, a 12 um channel and the 96 um east column across, and
+  two banks up.
 - Partitions route on M1 to M5 and bring their supplies out on M5. The top
   routes signals on M1 to M7, and M8 and M9 carry power.
-- The first placement (``runs/trial_placement.rst``) needed partitions of
-  83 x 126 um (bank) and 96 x 126 um (receive) to reach the utilization
-  targets, and a die of 300 x 257 um (1.17:1). The receive partition's facing
-  pairs did not route at 80 um wide. These sizes are not frozen, and the
-  redrawn floorplans go through the same review as the plan.
+- These outlines replace the plan's first estimates (banks 85 x 112 um,
+  ``u_rx`` 80 x 140 um with its logic along the south edge), which did not
+  route: ``runs/trial_placement.rst`` and ``runs/floorplan_redraw.rst`` give
+  the runs, and ``doc/design_review.rst`` the review of the change (F1, F2).
 
 Power
 -----

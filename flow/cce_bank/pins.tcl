@@ -1,12 +1,14 @@
 source $::env(PROJECT_ROOT)/flow/common/floorplan.tcl
 
 # SPINE EDGE
-# Every pin is on the east edge, which faces the spine in u_bank0. From the
-# bottom up: the cell bus and the non-empty flags nearest the middle of the
-# die (the bottom edge of u_bank0 and u_bank1, the top edge of the mirrored
-# lower banks), then the packer's read, the clocks, the events and resync
-# commands, and the ring and scan toward the die's outer edge.
-place_pin_column east M4 1.5 0.192 {
+# Every pin is on the east edge, which faces the spine in u_bank0, within the
+# band between the SRAM rows. From the bottom up: the cell bus and the
+# non-empty flags, then the packer's read, the clocks, the events and resync
+# commands, and the ring and scan.
+lassign [macro_size fakeram_256x64] sram_width sram_height
+set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
+set band_bottom [expr { [snap_up $core_bottom 0.048] + $sram_height + 1.5 }]
+place_pin_column east M4 $band_bottom 0.096 {
   {bus_valid bus_sop}
   {bus_data*}
   {nonempty*}

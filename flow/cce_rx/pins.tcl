@@ -1,20 +1,24 @@
 source $::env(PROJECT_ROOT)/flow/common/floorplan.tcl
 
-# Every pin stands beside the logic along the south edge, since the SRAMs
-# close the partition's routing layers above it. No pin is on the south edge
-# itself, which the top keeps free for the received status words.
-set band_bottom [expr { [microns [[[ord::get_db_block] getCoreArea] yMin]] + 0.7 }]
+# Every pin stands on the logic band across the middle, since the SRAMs
+# close the partition's routing layers above and below it. The band starts
+# above the lower SRAMs' halo. No pin is on the south edge, which the top
+# keeps free for the received status words.
+lassign [macro_size fakeram7_64x256] sram_width sram_height
+set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
+set band_bottom [expr { [snap_up $core_bottom 0.048] + $sram_height + 1.5 }]
 
 # EAST
-# The fabric beats enter low on the east edge, beside the input registers.
+# The fabric beats enter the east edge at the foot of the band.
 place_pin_column east M4 $band_bottom 0.096 {
   {frx_valid frx_ready frx_sop}
   {frx_data*}
 }
 
 # WEST
-# Received words leave low on the west edge, status words lowest. Clocks,
-# resets, ring, scan and the resync commands stand above them.
+# Received words leave the west edge at the foot of the band, status words
+# lowest, nearest the south edge. Clocks, resets, ring, scan and the resync
+# commands stand above them.
 set next [place_pin_column west M4 $band_bottom 0.096 {
   {esq_valid esq_ready}
   {esq_entry*}

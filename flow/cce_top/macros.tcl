@@ -16,7 +16,7 @@ lassign [macro_size cce_rx] rx_width rx_height
 set halo {1.0 1.0 1.0 1.0}
 
 set west_x [snap_up [expr { $left + $::env(WEST_STRIP_WIDTH) }] 0.054]
-set east_x [snap_up [expr { $west_x + $bank_width + $::env(SPINE_WIDTH) }] 0.054]
+set east_x [snap_down [expr { $west_x + $bank_width + $::env(SPINE_WIDTH) }] 0.054]
 set lower_y [snap_up $bottom 0.27]
 set upper_y [snap_down [expr { $top - $bank_height }] 0.27]
 set rx_x [snap_down [expr { $right - $rx_width }] 0.054]

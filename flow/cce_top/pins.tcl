@@ -5,13 +5,17 @@ set core [[ord::get_db_block] getCoreArea]
 set middle_y [expr { ([microns [$die yMin]] + [microns [$die yMax]]) / 2 }]
 
 # WEST
-# Events enter in the upper half, beside the strip of input registers, and
-# received words leave in the lower half, status words lowest.
+# Events enter in the upper half, beside the strip of input registers.
+# Received words leave in the lower half from the height of the receive
+# partition's own pins, status words lowest, so that they cross the lower
+# banks straight.
+set rx [lindex [macros_of cce_rx] 0]
 place_pin_column west M4 [expr { $middle_y + 4.0 }] 0.192 {
   {gnt_valid gnt_ready gnt_peer* gnt_flow*}
   {fst_valid fst_ready fst_peer* fst_flow* fst_status}
 }
-place_pin_column west M4 4.0 0.192 {
+set rx_outputs_y [microns [[[$rx findITerm esq_valid] getBBox] yMin]]
+place_pin_column west M4 $rx_outputs_y 0.192 {
   {esq_valid esq_ready esq_entry*}
   {icm_valid icm_ready icm_entry*}
 }
@@ -19,7 +23,6 @@ place_pin_column west M4 4.0 0.192 {
 # EAST
 # The fabric receive pins stand level with the receive partition's own, and
 # the transmit pins beside the packer's beat registers above it.
-set rx [lindex [macros_of cce_rx] 0]
 place_pins_level_with $rx east M4 {frx_*}
 place_pin_column east M4 [expr { [microns [[$rx getBBox] yMax]] + 12.0 }] 0.192 {
   {ftx_valid ftx_ready ftx_sop ftx_dest*}

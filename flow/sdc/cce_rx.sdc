@@ -35,6 +35,12 @@ if {$timing_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$timing_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves it free, so that hold repair sees the shift paths. Its
+  # setup gets eight core periods, the 10 ns shift period rounded down, and
+  # its hold stays at the launch edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

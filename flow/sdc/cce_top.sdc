@@ -28,6 +28,12 @@ if {$timing_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$timing_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves it free, so that hold repair sees the shift paths. Its
+  # setup gets eight core periods, the 10 ns shift period rounded down, and
+  # its hold stays at the launch edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -95,7 +101,10 @@ for {set chain 0} {$chain < 12} {incr chain} {
 # RESET PINS
 # Both resets are asynchronous at the pins and each enters a two-flop
 # synchronizer in its own domain. One core period bounds the pin-to-first-stage
-# wire, and hold is cut because the pins have no clock.
+# wire, and hold is cut because the pins have no clock. Each pin takes its
+# domain's clock at no delay only so that the bound has a start.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
