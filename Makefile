@@ -14,14 +14,16 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
 results = build/$(1)/results/asap7/$(1)/base
 
-# The flow tracks its inputs but not the project's hook scripts: a stage
-# older than one of its scripts is removed, so the run restarts there.
+# The flow tracks its inputs but not the project's hook scripts. A stage is
+# removed, so that the run restarts there, when the content of one of its
+# scripts differs from the content it was made with, kept as a digest beside
+# it. A stage without a digest is taken as made with the scripts as they are.
 define restart_after
-	@for script in $(3); do \
-	  if [ -e $(call results,$(1))/$(2) ] && [ $$script -nt $(call results,$(1))/$(2) ]; then \
-	    echo "$$script changed: $(1) restarts at $(2)"; rm -f $(call results,$(1))/$(2); \
-	  fi; \
-	done
+	@stage=$(call results,$(1))/$(2); digest=$$(cat $(3) | sha1sum | cut -c1-40); \
+	if [ -e $$stage ] && [ -e $$stage.inputs ] && [ "$$(cat $$stage.inputs)" != "$$digest" ]; then \
+	  echo "$(1): $(2) was made from other scripts, and is made again"; rm -f $$stage; \
+	fi; \
+	mkdir -p $(call results,$(1)); echo $$digest > $$stage.inputs
 endef
 
 .PHONY: all
@@ -38,7 +40,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 # FLOORPLAN
 .PHONY: $(addprefix floorplan-,$(LEVELS))
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
-	$(call restart_after,$*,2_1_floorplan.odb,flow/common/common.mk flow/$*/config.mk flow/$*/pins.tcl flow/common/floorplan.tcl flow/scan/swap.tcl)
+	$(call restart_after,$*,2_1_floorplan.odb,flow/common/common.mk flow/$*/config.mk flow/$*/pins.tcl flow/common/floorplan.tcl flow/common/fastroute.tcl flow/scan/swap.tcl)
 	$(call restart_after,$*,2_2_floorplan_macro.odb,flow/$*/macros.tcl)
 	$(call restart_after,$*,2_4_floorplan_pdn.odb,$(wildcard flow/$*/pdn.tcl) flow/common/pdn_partition.tcl)
 	$(call orfs,$*) floorplan
@@ -91,18 +93,46 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 # level's build folder.
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
-	$(call restart_after,$*,4_1_cts.odb,flow/common/post_cts.tcl)
+	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl)
 	$(call orfs,$*) finish
 	cp $(call results,$*)/6_final.odb build/$*/final.odb
 	cp $(call results,$*)/6_final.gds build/$*/final.gds
 
 # SIGN-OFF
-# The top is built on views of the routed partitions.
+# The top is built on views of the routed partitions. Every level's sign-off
+# and every own check runs, whatever an earlier one gave, and the target
+# fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) $(addprefix final-,$(PARTITIONS))
 	$(MAKE) final-cce_top ABSTRACT_STAGE=6_final
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) &&) true
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# What the project's targets need and sign-off does not measure, on the
+# final databases. Each script's self-test shows it failing on a bad input.
+FINAL = $(foreach level,$(1),build/$(level)/final.odb)
+.PHONY: checks checks-layout checks-scan checks-reset
+checks: checks-layout checks-scan checks-reset
+
+checks-layout:
+	scripts/check_floorplan.py --self-test
+	$(foreach level,$(LEVELS),scripts/check_floorplan.py --final $(level) build/$(level)/final.odb &&) true
+
+checks-scan:
+	scripts/scan_shift.py --self-test $(call FINAL,cce_bank) --out build/gate/scan-self-test
+	scripts/scan_shift.py $(call FINAL,cce_bank) --out build/gate/scan-cce_bank
+	scripts/scan_shift.py $(call FINAL,cce_rx) --out build/gate/scan-cce_rx
+	scripts/scan_shift.py $(call FINAL,cce_top cce_bank cce_rx) --out build/gate/scan-cce_top
+
+checks-reset:
+	scripts/reset_sim.py --self-test $(foreach level,cce_top cce_bank cce_rx,build/$(level)/synth.v) --out build/gate/reset-self-test
+	scripts/reset_sim.py $(call FINAL,cce_top cce_bank cce_rx) --out build/gate/reset-final
 
 # MODELS AND BENCH
 .PHONY: model bench

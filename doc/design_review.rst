@@ -190,8 +190,10 @@ Second round
 Floorplan change
 ----------------
 
-The partition floorplans were redrawn after the first placement. The cases
-below come from the trial routes' congestion reports.
+The partition floorplans were redrawn after the first placement. F1 and F2
+come from the trial routes' congestion reports. The redrawn floorplans were
+then reviewed with only the requirements and the plan, and F3 to F6 are the
+cases that review reported, with the outcome of each.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,41 @@ below come from the trial routes' congestion reports.
        received words' pins up to the band (R6).
      - runs trial-2 and trial-3, overflow 834 and then 60; flow global
        route; ``scripts/check_floorplan.py`` rules pin sides and macro rows
+
+   * - F3
+     - An SRAM's supplies were read as one M4 stripe a rail, met by three
+       0.12 um M5 straps with one cut each: 25 mV, 4% of 0.63 V, against the
+       partition's 0.5%.
+     - high, not a fault
+     - The SRAM views have 56 (256x64) and 62 (64x256) stripes a rail
+       across their height, so each rail gets about 170 and 370 cuts.
+     - ``signoff`` ir at each partition
+   * - F4
+     - With the clock pin at the north end of the spine, the tree to the
+       receive partition's output registers is about 415 ps long and the
+       received words miss their 470 ps output budget by about 70 ps; the
+       fabric outputs have no margin at the ECO's 647 ps.
+     - high
+     - The clock and the other north pins enter at the middle of the north
+       edge, about 100 um closer to the east column. The insertion limit at
+       the fabric registers (S6) is checked on the tree.
+     - ``signoff`` clocks and port timing at the top; the ECO's sign-off
+   * - F5
+     - A grant channel's mouth has about 286 vertical tracks after the
+       global-route reserve, against 278 SRAM pin wires, 97% before the
+       hold buffers of the SRAM inputs.
+     - medium
+     - Each SRAM is clocked ahead of its input registers
+       (``flow/common/post_cts.tcl``), so that its inputs need no hold
+       buffers in the channel.
+     - flow global route of ``cce_bank``
+   * - F6
+     - The swap to scan flops after synthesis adds 242 um², which was read
+       as taking the bank past 53% before the tree.
+     - medium, not a fault
+     - The placement figures (trial-3, 49.3%) already hold the scan flops,
+       because the swap runs at the floorplan.
+     - ``scripts/check_floorplan.py --final``
 
 Model checking
 --------------

@@ -340,8 +340,9 @@ Floorplan
   south, is free over them. The four grant SRAMs fill the north edge as two
   facing pairs, each pair's pins in a 7.3 um channel that opens into a logic
   band across the middle, and the two status SRAMs stand in the south
-  corners facing inward. No logic stands level with an SRAM except the
-  slices in the grant channels. Every pin is on the east edge within the
+  corners facing inward. No logic is cut off from the band by an SRAM: the
+  grant channels and the space between the status SRAMs open straight into
+  it. Every pin is on the east edge within the
   band. The 5,945 um² outside the SRAMs take about 3,150 um² of cells at 53%.
 - ``u_rx`` is 96.12 x 126.36 um. Its four SRAMs (33.25 x 46.8 um each) stand
   as two facing pairs, one on the north edge and one, flipped, on the south
@@ -366,7 +367,7 @@ Power
 -----
 
 The SRAMs are taken at 4 mW (256x64) and 5 mW (64x256), 116 mW in all, about
-1.7 W/mm² over the die before any standard cell. Each partition has M1 and M2
+1.5 W/mm² over the die before any standard cell. Each partition has M1 and M2
 rails and M3 and M5 straps, with M5 straps over every SRAM's M4 supply pins.
 The top adds M6 and M7 straps and an M8/M9 mesh, fed at bumps 50 um apart for
 each rail, given as pad outlines on the M9 straps. The 3% static drop limit

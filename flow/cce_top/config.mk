@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
 export SLOW_LIB_FILES += $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export FAST_LIB_FILES += $(addsuffix _fast.lib,$(PARTITION_VIEWS))
 export TYPICAL_LIB_FILES += $(addsuffix _typical.lib,$(PARTITION_VIEWS))
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/cce_bank/final.gds $(PROJECT_ROOT)/build/cce_rx/final.gds
 
 # FLOORPLAN
 # Banks in a 2 x 2 around the spine, the receive partition low in the east
@@ -41,3 +42,6 @@ export PLACE_SETUP_MARGIN = 20
 export SCAN_CHAIN_CLOCKS = clk ring_clk
 export SCAN_SYNC_FIRST_STAGE = *.meta_reg
 export SCAN_BAND_HEIGHT = 10.8
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/cce_top/final_rc.tcl

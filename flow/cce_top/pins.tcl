@@ -7,8 +7,8 @@ set middle_y [expr { ([microns [$die yMin]] + [microns [$die yMax]]) / 2 }]
 # WEST
 # Events enter in the upper half, beside the strip of input registers.
 # Received words leave in the lower half from the height of the receive
-# partition's own pins, status words lowest, so that they cross the lower
-# banks straight.
+# partition's own pins, status words lowest, so that their wires over the
+# lower banks stay short.
 set rx [lindex [macros_of cce_rx] 0]
 place_pin_column west M4 [expr { $middle_y + 4.0 }] 0.192 {
   {gnt_valid gnt_ready gnt_peer* gnt_flow*}
@@ -30,10 +30,11 @@ place_pin_column east M4 [expr { [microns [[$rx getBBox] yMax]] + 12.0 }] 0.192 
 }
 
 # NORTH
-# Clocks, resets, ring and scan enter above the spine, where the clock
-# trees of the four banks start.
-lassign [macros_of cce_bank] bank0 bank1
-set spine_x [expr { ([microns [[$bank0 getBBox] xMax]] + [microns [[$bank1 getBBox] xMin]]) / 2 }]
+# Clocks, resets, ring and scan enter at the middle of the north edge. The
+# clock root there is about equally far from the banks' clock pins in the
+# spine, the receive partition's and the packer's beat registers at the east
+# edge, so that no branch of the tree is much longer than the others.
+set die_middle_x [expr { ([microns [$die xMin]] + [microns [$die xMax]]) / 2 }]
 set groups {
   {clk rst_n}
   {ring_clk ring_rst_n}
@@ -43,6 +44,6 @@ set groups {
   {scan_out*}
 }
 set count [llength [ports_matching [concat {*}$groups]]]
-place_pin_column north M5 [expr { $spine_x - 0.096 * $count }] 0.192 $groups
+place_pin_column north M5 [expr { $die_middle_x - 0.096 * $count }] 0.192 $groups
 
 check_pins_placed

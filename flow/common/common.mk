@@ -30,6 +30,7 @@ export SCAN_FLOP_MAP = DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R \
                        DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R \
                        DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 
 # ABC buffers about one cell in seven for fanout before any placement. They
 # are taken out at the floorplan and the resizer buffers what still needs it.
@@ -45,12 +46,6 @@ export PLACE_REPAIR_PASSES = 1000
 export PLACE_STAGE = 3_place
 export TRIAL_ROUTE = 1
 
-# CLOCK TREE
-# Margins are in the kit's picoseconds.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
-
-# REPORTS
-export SKIP_REPORT_METRICS = 1
+# CLOCK TREE, ROUTING AND REPORTS
+# Kept apart, so that a change there restarts a level at its clock tree.
+include $(PROJECT_ROOT)/flow/common/finish.mk

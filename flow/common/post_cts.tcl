@@ -1,3 +1,117 @@
+# SRAM CLOCKS
+# An SRAM wants its hold time (55 ps with the derate) at every corner, and
+# its input registers stand right beside it. Clocked level with them, every
+# input needs about five hold buffers, and the receive partition ran out of
+# buffers that way. Each SRAM is therefore clocked from the net ahead of the
+# clock gate of its input registers, about one gate and two buffers early,
+# which costs setup only at its inputs, where there is most of a period to
+# spare. Where those registers have no gate of their own, it takes the net
+# one tree buffer ahead of theirs.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_register { inst } {
+  set name [[$inst getMaster] getName]
+  return [expr { [string match {*DFF*} $name] || [string match {SDF*} $name] }]
+}
+
+# The register that drives an SRAM input, through buffers and inverters.
+proc launching_register { iterm } {
+  set net [$iterm getNet]
+  for { set level 0 } { $level < 16 && $net != "NULL" } { incr level } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { [is_register $inst] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Up the tree from a register's clock net, through buffers, to the input of
+# the first clock gate, or one buffer up when the root comes first. The net
+# found must itself lead to the root through buffers alone, so that no SRAM
+# is gated.
+proc input_of_driver { net } {
+  set driver [driver_of $net]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc behind_buffers_only { net root } {
+  for { set level 0 } { $level < 64 && $net != "NULL" } { incr level } {
+    if { $net == $root } {
+      return 1
+    }
+    set net [input_of_driver $net]
+  }
+  return 0
+}
+
+proc early_clock { net root } {
+  set found NULL
+  set walk $net
+  for { set level 0 } { $level < 64 && $walk != $root } { incr level } {
+    set driver [driver_of $walk]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    if { [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      set found [[[$driver getInst] findITerm CLK] getNet]
+      break
+    }
+    set walk [input_of_driver $walk]
+    if { $walk == "NULL" } {
+      return NULL
+    }
+  }
+  if { $found == "NULL" } {
+    set found [expr { $net == $root ? $root : [input_of_driver $net] }]
+  }
+  if { $found == "NULL" || ![behind_buffers_only $found $root] } {
+    return NULL
+  }
+  return $found
+}
+
+foreach {inst root} $::sram_clock_nets {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getMTerm] getName] == "clk" } {
+      continue
+    }
+    set register [launching_register $iterm]
+    if { $register != "NULL" } {
+      dict incr votes [[[$register findITerm CLK] getNet] getName]
+    }
+  }
+  if { [dict size $votes] == 0 } {
+    utl::error FLW 952 "No register drives the inputs of [$inst getName]."
+  }
+  set launch_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set net [early_clock [[ord::get_db_block] findNet $launch_net] $root]
+  if { $net == "NULL" } {
+    utl::error FLW 954 "The clock of $launch_net does not lead back to [$root getName]."
+  }
+  [$inst findITerm clk] connect $net
+  utl::info FLW 953 "[$inst getName] clocked from [$net getName], ahead of its input registers on $launch_net."
+}
+
 # TIMING REPAIR AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the SDC can only
 # take once the tree is built, so it is read again here.
