@@ -93,7 +93,7 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 # level's build folder.
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
-	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl)
+	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl)
 	$(call orfs,$*) finish
 	cp $(call results,$*)/6_final.odb build/$*/final.odb
 	cp $(call results,$*)/6_final.gds build/$*/final.gds
@@ -117,8 +117,8 @@ signoff:
 # What the project's targets need and sign-off does not measure, on the
 # final databases. Each script's self-test shows it failing on a bad input.
 FINAL = $(foreach level,$(1),build/$(level)/final.odb)
-.PHONY: checks checks-layout checks-scan checks-reset
-checks: checks-layout checks-scan checks-reset
+.PHONY: checks checks-layout checks-scan checks-reset checks-flat
+checks: checks-layout checks-scan checks-reset checks-flat
 
 checks-layout:
 	scripts/check_floorplan.py --self-test
@@ -133,6 +133,10 @@ checks-scan:
 checks-reset:
 	scripts/reset_sim.py --self-test $(foreach level,cce_top cce_bank cce_rx,build/$(level)/synth.v) --out build/gate/reset-self-test
 	scripts/reset_sim.py $(call FINAL,cce_top cce_bank cce_rx) --out build/gate/reset-final
+
+checks-flat:
+	scripts/flat_timing.tcl --self-test --out build/flat_timing/self-test
+	scripts/flat_timing.tcl --out build/flat_timing/final
 
 # MODELS AND BENCH
 .PHONY: model bench

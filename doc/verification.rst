@@ -518,3 +518,175 @@ Limits
 - The kit's gate models pass unknowns on pessimistically where paths
   reconverge, so a reported unknown needs a look at its cone before it is
   taken as a design fault. None has been reported so far.
+
+Flat timing
+-----------
+
+Each level is signed off on its own, and the top sees the partitions only
+through their Liberty views. ``scripts/flat_timing.tcl`` times the device
+flat instead: the top's netlist with the netlists of ``cce_bank`` and
+``cce_rx`` linked under it, the top's SPEF, and each partition's SPEF read
+once for every copy under that copy's path (``read_spef -path u_bank0`` to
+``u_bank3``, ``-path u_rx``). The copies are found by querying the top for
+instances of the partition modules. The top's SDC is read as sign-off reads
+it, with ``SIGNOFF_MODE`` set to ``func`` and then to ``shift``, after
+``clock_tree_built`` is set, so that ``at_mean_arrival`` picks its reference
+registers from propagated clock arrivals across the whole device. The clocks
+are then propagated.
+
+The slow corner reads the kit's SS views and the fast corner its FF views,
+for RVT, LVT and SLVT, with the two SRAM views. The lists are the flow's own
+``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` for ``cce_top``, printed by the
+flow's makefile. The SRAM views are typical only, and the partitions'
+constraints derate them by 10% for delay and checks. The top's constraints
+do not name them, so the flat session applies the same derates. Every corner
+and mode runs in its own ``sta`` process, because with several corners
+loaded the reference registers and derates would mix. The processes run
+single-threaded, four at a time.
+
+For comparison, every level is also timed alone in ``func`` at both corners:
+each partition from its own netlist, SPEF and constraints, and the top on the
+partitions' Liberty views, as its own sign-off sees it.
+
+Output
+~~~~~~
+
+The check prints, for each corner and mode, the worst setup and hold slack,
+their totals and violating endpoints, with the start and end of the worst
+paths. For every copy of a partition it gives the worst path through the
+copy's pins and the worst path ending inside it. The last table sets each
+level alone against the flat run and says whether hold inside a partition is
+worse flat than alone. The full path reports, with nets, loads and slews,
+are in ``NAME.paths`` in the run folder, next to each session's log.
+
+The last line is ``PASS`` or ``FAIL``, and a failure exits with 1. The check
+fails when:
+
+- setup or hold slack is negative in either mode at either corner,
+- an input is missing, a session stops, or the flow gives no Liberty list,
+- an instance other than a tap, fill or decap cell has no timing model, or
+  the top has no copy of a partition,
+- more than 10 loaded nets have no parasitics, or more than 10 SPEF names
+  are not in the netlist (drivers without a load, such as unused SRAM
+  outputs, are not counted),
+- a constraint matches nothing, a session finds no constrained path, or no
+  path crosses the pins of some copy.
+
+Without SPEF files the check fails and names the missing ones. With
+``--estimate`` it writes each level's netlist and placement parasitics from
+its database (``--db``) with ``estimate_parasitics -placement`` and the
+platform's wire RC, and every heading says the figures are estimates.
+``--ideal-clocks`` is accepted only with ``--estimate``, for placements
+without a clock tree.
+
+Commands
+~~~~~~~~
+
+By default the check reads ``6_final.v`` and ``6_final.spef`` from each
+level's flow results and the views ``build/cce_bank/cce_bank_slow.lib`` and
+so on. Any of them can be given instead.
+
+.. code-block:: none
+
+   scripts/flat_timing.tcl
+   scripts/flat_timing.tcl --self-test
+   scripts/flat_timing.tcl --netlist cce_bank=FILE --spef cce_bank=FILE ...
+   scripts/flat_timing.tcl --estimate --ideal-clocks \
+       --db cce_top=build/snap/cce_top.placed.odb \
+       --db cce_bank=build/snap/cce_bank.placed.odb \
+       --db cce_rx=build/snap/cce_rx.placed.odb \
+       --view cce_bank=build/snap/cce_bank --view cce_rx=build/snap/cce_rx
+
+``--out DIR`` sets the run folder (``build/flat_timing`` by default),
+``--corners slow`` limits the corners and ``--jobs N`` the processes.
+
+Trial figures
+~~~~~~~~~~~~~
+
+No level is routed yet. The figures below are estimates from the trial
+placements (an older floorplan, without a clock tree), with placement
+parasitics and ideal clocks, so the hold figures say little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold violations
+   * - slow, func
+     - 115.1
+     - -7.9
+     - 2
+   * - slow, shift
+     - 992.2
+     - -7.9
+     - 2
+   * - fast, func
+     - 264.7
+     - -10.2
+     - 845
+   * - fast, shift
+     - 1088.6
+     - -10.2
+     - 2
+
+The worst setup path in ``func`` crosses from ``u_rx``, the last flop of a
+scan chain to ``scan_out[10]`` against its 470 ps output budget. The worst
+hold path at both corners is the top's own, from ``scan_in[1]`` to the SI pin
+of ``ring_out_data[6]_reg``, and the top alone shows the same figure. Nearly all of the 845
+fast hold violations lie inside the partitions, which alone have 173 in each
+bank and 157 in ``u_rx``, since the trial placements have no hold repair.
+Hold inside a partition was nowhere worse flat than alone. Alone, the bank's
+worst hold path at the slow corner enters its ``scan_in[1]`` with the
+constraints' zero minimum input delay and has 0.6 ps. Flat, the same pin is
+driven from the top's ``scan_in`` port through a buffer and has 55.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, func
+     - Setup alone / flat, slow (ps)
+     - Hold alone / flat, slow (ps)
+     - Hold alone / flat, fast (ps)
+   * - ``cce_top``
+     - 153.1 / 115.1
+     - -7.9 / -7.9
+     - -10.2 / -10.2
+   * - ``cce_bank``
+     - 118.0 / 207.9
+     - 0.6 / 55.3
+     - -5.9 / -5.9
+   * - ``cce_rx``
+     - 170.0 / 236.8
+     - -8.6 / 48.6
+     - -10.6 / -9.3
+
+The run took 2 min 49 s for both corners (125,280 cells): each flat session
+94 s to 130 s, the levels alone 21 s to 27 s. With propagated clocks on the
+same placements, where every clock net is still one unbuffered net, a flat
+session took 9.5 min. A routed database with its tree should fall between
+the two. The check failed on the negative hold slack, as it must.
+
+The self-test (``--self-test``) times the slow corner in ``func`` with the
+last copy of the bank read without its SPEF and 835 ps of setup uncertainty
+on ``clk``, 800 ps over the constraints' own. On the trial placements the
+run reported 20,682 loaded nets without parasitics, first
+``u_bank3/_19057_/Y``, and setup slack of -684.9 ps, so both faults failed
+the check and the self-test passed (2 min 1 s).
+
+Limits
+~~~~~~
+
+- Only setup and hold are checked. Recovery, removal, pulse width, slew,
+  capacitance and fanout are left to each level's sign-off.
+- The SRAM derates are repeated in the script, so a change in the
+  partitions' constraints must be made there too.
+- ``sta`` has no database, so ``at_mean_arrival`` counts the SRAMs' clock
+  pins among the registers when it takes the mean, where sign-off's
+  OpenROAD session leaves them out. That is 28 pins among more than 21,000
+  flops.
+- The parasitics of a net that crosses a partition's pins are joined at the
+  hierarchical pin by the timer. So far this has been seen only with
+  estimated SPEF files, where no driver was left partly annotated.
+- The comparison with each level alone is made in ``func`` only.

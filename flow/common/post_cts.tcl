@@ -89,6 +89,13 @@ proc early_clock { net root } {
   return $found
 }
 
+# The tree's latencies come from the SDC, which is read here with the tree
+# built, and the clock gates are balanced before the SRAMs take their nets.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/common/clock_balance.tcl
+
 foreach {inst root} $::sram_clock_nets {
   set votes [dict create]
   foreach iterm [$inst getITerms] {
