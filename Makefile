@@ -94,6 +94,7 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
 	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl)
+	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl)
 	$(call orfs,$*) finish
 	cp $(call results,$*)/6_final.odb build/$*/final.odb
 	cp $(call results,$*)/6_final.gds build/$*/final.gds

@@ -7,10 +7,9 @@ export GATE_SKEW_PS = 25
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
-# GLOBAL ROUTE
-# More rip-up rounds than the stock 30, because the SRAM channels' mouths
-# are the last cells to clear.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# ROUTING
+# Kept apart, so that a change there restarts a level at its global route.
+include $(PROJECT_ROOT)/flow/common/route.mk
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
