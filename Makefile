@@ -118,8 +118,8 @@ signoff:
 # What the project's targets need and sign-off does not measure, on the
 # final databases. Each script's self-test shows it failing on a bad input.
 FINAL = $(foreach level,$(1),build/$(level)/final.odb)
-.PHONY: checks checks-layout checks-scan checks-reset checks-flat
-checks: checks-layout checks-scan checks-reset checks-flat
+.PHONY: checks checks-layout checks-scan checks-reset checks-flat checks-power
+checks: checks-layout checks-scan checks-reset checks-flat checks-power
 
 checks-layout:
 	scripts/check_floorplan.py --self-test
@@ -138,6 +138,10 @@ checks-reset:
 checks-flat:
 	scripts/flat_timing.tcl --self-test --out build/flat_timing/self-test
 	scripts/flat_timing.tcl --out build/flat_timing/final
+
+checks-power:
+	scripts/idle_power.py --self-test --out build/power/self-test
+	scripts/idle_power.py --out build/power/idle
 
 # MODELS AND BENCH
 .PHONY: model bench

@@ -690,3 +690,174 @@ Limits
   hierarchical pin by the timer. So far this has been seen only with
   estimated SPEF files, where no driver was left partly annotated.
 - The comparison with each level alone is made in ``func`` only.
+
+Idle power
+----------
+
+The specification allows standard-cell power with no events and no cells of
+at most 15% of the power at full load. ``scripts/idle_power.py`` measures
+both on the netlists, in the two windows that the ``workload`` run prints:
+the load window (``load_start_ns`` to ``load_end_ns``, 3,000 cycles with a
+grant and a status event offered every cycle and received cells at one every
+six cycles) and the idle window (``idle_start_ns`` to ``idle_end_ns``, 3,000
+cycles after the drain).
+
+Standard-cell power is the internal, switching and leakage power of every
+standard cell, in OpenSTA's sequential, combinational and clock groups, so
+the clock gates and the clock tree are counted. The SRAM macros (the macro
+group) are left out, because the specification takes them at a fixed power.
+The switching power of the nets into their pins stays in, since the standard
+cells that drive those nets draw it. Power is taken at the typical corner
+(the kit's TT views at 0.70 V and 25 C, RVT, LVT and SLVT, with the SRAM
+views), because the requirement names no corner and sign-off's own power
+check uses the typical one.
+
+Method
+~~~~~~
+
+The activity comes from gate-level simulation of the three netlists with
+the kit's cell models. The testbench itself does not compile in Icarus
+(unpacked structs among other things), and Verilator was far too slow to
+build the device from the kit's gate models: its front end took 20 minutes
+and the C++ compile had not finished 10 minutes later. The run is therefore
+recorded on the RTL and replayed on the gates:
+
+1. Verilator runs the ``workload`` entry of ``designs/cce_top.json`` on the
+   RTL from a zero start (``+verilator+rand+reset+0``), with ``+period_ns``
+   from the first clock, beside a second top
+   (``tb/gate/power_record.sv``) that dumps the testbench's port signals.
+   The run must end with ``BENCH PASS`` and print the four window figures.
+2. Every change of a ``cce_top`` input, the clocks included, goes into a
+   stimulus file at its recorded time. The outputs 1 ps before every falling
+   core edge, from 8 cycles after the core reset, go into an expected file.
+3. Icarus simulates the netlists in ``tb/gate/power_tb.sv``, which applies
+   the stimulus and compares every sample: the control outputs always, data
+   only with its valid, and ring outputs not within 100 ps after a
+   ``ring_clk`` edge. A single mismatch fails the check, because the
+   activity would then not be the workload's. The nets of each netlist
+   module (top, four banks, rx) are dumped in the two windows.
+4. The script counts the time high and the toggles of every net bit in each
+   window, gives each cell pin the activity of its net, and writes a SAIF
+   file for each window.
+5. ``sta`` links the netlists flat, reads the top's SPEF and each
+   partition's SPEF under every copy's path, the top's SDC in ``func`` and
+   the SAIF file, and reports power. Clocks are propagated, except with
+   placement estimates: a placed database has no clock tree yet, and every
+   flop would see the slew of a clock net without buffers.
+
+The flops of the replay start at 0 (``tb/gate/power_flops.v``), as the
+registers of the RTL run do, and the other cells use the kit's models. With
+the kit's flop models they start unknown, and then every bank's root clock
+gate stayed unknown for the whole run. Its enable ORs busy flags that no
+reset clears and that are clocked through the same gate, so in four-state
+simulation the gate never opens, where silicon settles within a cycle. In
+that run 88,000 of the 115,000 net bits were unknown throughout the load
+window, the replay failed on the data outputs, and the simulation took 28
+minutes. From a zero start every output sample matches the RTL run, data
+included, and no net bit is unknown in either window.
+
+The last line is ``PASS`` or ``FAIL`` with both powers in mW and their
+ratio, and a failure exits with 1. The check fails when:
+
+- a netlist or its SPEF (``6_final.spef`` beside ``6_final.v``) is missing;
+  only ``--placement-estimate`` takes placement estimates instead, from
+  placed databases, and the last line then says so;
+- the RTL run does not pass or prints no window;
+- a replayed sample differs from the recording, or fewer samples than
+  recorded were compared;
+- a window has no toggle, or a cell pin has no simulated activity;
+- ``sta`` stops on an error, or annotates fewer than 95% of the pins;
+- idle power is above 15% of full-load power.
+
+Commands
+~~~~~~~~
+
+By default the check reads ``6_final.v`` and ``6_final.spef`` of each level
+from the flow results. Netlists (``.v``, with the ``.spef`` beside) or
+databases (``.odb``) can be given instead, in any order.
+
+.. code-block:: none
+
+   scripts/idle_power.py
+   scripts/idle_power.py --self-test
+   scripts/idle_power.py --placement-estimate build/snap/cce_top.placed.odb \
+       build/snap/cce_bank.placed.odb build/snap/cce_rx.placed.odb
+
+``--out DIR`` sets the run folder (``build/power/idle`` by default). The RTL
+recording and the gate-level simulation are reused from the run folder when
+the digest of their inputs is unchanged, so a self-test after a run only
+repeats the power sessions. Verilator builds with 4 jobs, and at most 3
+OpenROAD or 2 ``sta`` processes run at once.
+
+Trial figures
+~~~~~~~~~~~~~
+
+No level is routed yet. The figures below are estimates from the trial
+placements (an older floorplan, without a clock tree), with placement
+parasitics and ideal clocks. The windows were 6,379.212 to 9,907.212 ns and
+15,442.644 to 18,970.644 ns. The idle window can start some cycles apart
+from the one in a sign-off run of the bench (15,463 ns there), because the
+drain before it depends on traffic drawn with ``$urandom``. Both windows are
+3,000 cycles long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells (mW)
+     - Internal
+     - Switching
+     - Leakage
+     - Sequential
+     - Combinational
+     - Clock
+     - SRAMs, not counted
+   * - load
+     - 8.329
+     - 4.378
+     - 3.681
+     - 0.270
+     - 3.046
+     - 4.611
+     - 0.672
+     - 8.999
+   * - idle
+     - 0.682
+     - 0.309
+     - 0.044
+     - 0.329
+     - 0.299
+     - 0.372
+     - 0.011
+     - 3.609
+
+Idle power is 8.2% of full load, within the 15%. Every one of the 16,056
+output samples matched the RTL run, and ``sta`` annotated all 429,751 pins.
+The run took 8 min 18 s: 4 min of gate-level simulation, 1.5 min to build
+and run the RTL recording, and the rest for the databases, the activity and
+the two power sessions. Leakage is about half of the idle figure.
+
+With the same placements read as netlists with their estimated SPEF and
+propagated clocks, the figures were 14.641 mW and 1.308 mW (8.9%), because
+each flop then sees the slew of an unbuffered clock net.
+
+The self-test (``--self-test``) holds every clock gate open in the idle
+window: the output of each of the 463 gates, and every buffer, inverter and
+gate behind it, takes the activity of the gate's clock input. The check
+must then fail. On the trial placements idle power rose to 16.414 mW, 197%
+of full load, so the check failed and the self-test passed (3 min 9 s with
+the simulation reused).
+
+Limits
+~~~~~~
+
+- The simulation has no delays, so glitch power is not counted.
+- The flops start at 0, the state of the RTL run. The SRAMs start unknown,
+  but no net bit was unknown in either window.
+- The activity of a port of the device is that of the testbench, with the
+  drivers and loads of the top's SDC.
+- The harness names the ports of ``cce_top`` and the instances ``u_bank0``
+  to ``u_bank3`` and ``u_rx``. A change of either must be made there and in
+  the script's port lists.
+- The trial figures have no clock tree and estimated wires. The figure that
+  counts is the one from the final netlists with their extracted SPEF.
