@@ -23,7 +23,10 @@ lassign [macro_size fakeram_256x64] width height
 set halo {1.0 1.0 1.0 1.0}
 
 set top_y [snap_down [expr { $top - $height }] 0.048]
-set bottom_y [snap_up $bottom 0.048]
+# A flipped SRAM's pins fall half an M4 pitch off the tracks (offset
+# 0.012, pitch 0.048) unless its origin is 0.024 past the grid, and the
+# detailed router then cannot reach them.
+set bottom_y [expr { [snap_up $bottom 0.048] + 0.024 }]
 set channel [expr { ($right - $left - 4 * $width) / 2 }]
 set west_x $left
 set east_x [snap_down [expr { $right - $width }] 0.054]

@@ -28,7 +28,10 @@ set halo {1.0 1.0 1.0 1.0}
 set west_x $left
 set east_x [expr { $left + [snap_down [expr { $right - $width - $left }] 0.054] }]
 set top_y [snap_down [expr { $top - $height }] 0.048]
-set bottom_y [snap_up $bottom 0.048]
+# A flipped SRAM's pins fall half an M4 pitch off the tracks (offset
+# 0.012, pitch 0.048) unless its origin is 0.024 past the grid, and the
+# detailed router then cannot reach them.
+set bottom_y [expr { [snap_up $bottom 0.048] + 0.024 }]
 
 lassign [macros_of fakeram7_64x256] first0 second0 first1 second1
 place_block $first0 $west_x $top_y MY $halo
