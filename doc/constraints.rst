@@ -33,7 +33,7 @@ Clocks and modes
    * - flow
      - 1,176 ps
      - 10 ns
-     - free, with the scan budget
+     - free, with the scan budget, eight core periods for setup
      - as func
 
 Uncertainty is 35 ps for setup and 8 ps for hold on both clocks in both
@@ -254,8 +254,27 @@ Exceptions
      - the ``crossings`` check's reset scheme finds each pin only on the
        first stage of a two-flop synchronizer in its own domain
 
-There are no false paths inside a clock, no multicycle paths and no clock
-groups.
+   * - ``set_multicycle_path -setup 8`` and ``-hold 7`` from ``scan_en``
+     - flow, every level (not read by sign-off)
+     - the flow leaves ``scan_en`` free so that hold repair sees the shift
+       paths, and ``scan_en`` only changes between shift and capture at
+       the 10 ns shift rate; eight core periods are the shift period rounded
+       down, and hold stays at the launch edge
+     - sign-off's modes hold ``scan_en`` by case analysis, so the exception
+       reaches no sign-off path; the shift mode times the chains at 10 ns
+   * - ``set_input_delay 0`` on ``rst_n`` (``clk``) and ``ring_rst_n``
+       (``ring_clk``)
+     - top
+     - gives the reset pins' bound above a start, so that no synchronizer
+       input is unconstrained
+     - as for the reset bound
+
+There are no false paths inside a clock and no clock groups. The one
+multicycle path is the flow-only exception on ``scan_en`` above. In the
+flow's mode, ``scan_en`` reaches the ring clock's registers under the
+one-period clock-crossing bound as well, which holds there because the
+bound names the clocks; sign-off's modes hold ``scan_en`` constant, so this
+pessimism stays in the flow's figures only.
 
 Checks run
 ----------

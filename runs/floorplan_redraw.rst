@@ -112,6 +112,40 @@ before the clock tree and hold repair. The outlines stay as they were
 Still open: the receive partition's 60 overflow at its channel mouths,
 which the flow's global route, with 100 rip-up rounds, must clear.
 
+Route-1
+-------
+
+Run route-1 took both trial-3 placements on through the clock tree, and the
+bank on into detailed routing, six threads each.
+
+- With each SRAM's clock on the leaf of the nearest register, the SRAMs were
+  clocked about 100 ps after their input registers (a gated branch), and
+  hold repair put up to twelve buffers on each SRAM input. The receive
+  partition stopped with RSZ-0060 (buffer limit) at 3,624 hold buffers.
+  Each SRAM is now clocked from the net ahead of its input registers' clock
+  gate (``flow/common/post_cts.tcl``). The bank's hold buffers fell from
+  2,868 to 732.
+- The tree builder balanced the always-on clock's registers against the
+  gated core tree with chains of up to eleven delay buffers, and the clock
+  gates on those chains put their registers 50 to 66 ps after the mean.
+  ``flow/common/clock_balance.tcl`` moves each such gate up the chain by the
+  excess (twelve gates in the bank, 33 to 39 ps each).
+- The bank's global route after the tree left 20 vertical overflow at the
+  grant channels' mouths, at 48% usage over the partition, and the router
+  asked for 9% reserve there. At 0.10 on M3 and M5 it closed with no
+  overflow.
+- The detailed route stopped with DRT-0255 at the pins of the two status
+  SRAMs. A flipped SRAM's pins fall half an M4 pitch off the tracks unless
+  its origin is 0.024 um past the grid, which the macro scripts now give.
+
+.. code-block:: none
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_slice1.sram_data[27]
+   in worker of routeBox ( 63840 31920 ) ( 67830 35910 ).
+
+The receive partition's global route did not close in 30 rounds after its
+tree, with about 3,400 hold buffers, most at the fabric input registers.
+
 .. image:: cce_bank_placed.png
 
 .. image:: cce_rx_placed.png

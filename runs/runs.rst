@@ -49,3 +49,63 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - 20,388 cells (10.9%)
      - ``trial_placement.rst``
+   * - trial-2
+     - ``cce_bank``
+     - placement, trial global route
+     - 0.0 placed, -155.7 routed
+     - 0 placed, -156 routed
+     - not run
+     - 20,131
+     - not run
+     - 3,095 (52.1%)
+     - ``floorplan_redraw.rst``
+   * - trial-2
+     - ``cce_rx``
+     - placement, trial global route
+     - 0.0 placed, 0.0 routed
+     - 0
+     - not run
+     - 834
+     - not run
+     - 2,860 (51.5%)
+     - ``floorplan_redraw.rst``
+   * - trial-3
+     - ``cce_bank``
+     - placement, trial global route
+     - 0.0 placed, 0.0 routed
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,931 (49.3%)
+     - ``floorplan_redraw.rst``
+   * - trial-3
+     - ``cce_rx``
+     - placement, trial global route
+     - 0.0 placed, 0.0 routed
+     - 0
+     - not run
+     - 60
+     - not run
+     - 2,860 (51.5%)
+     - ``floorplan_redraw.rst``
+   * - trial-3
+     - ``cce_top``
+     - placement on partition placement views
+     - -0.3 placed
+     - -0.3 placed
+     - not run
+     - not finished
+     - not run
+     - 21,539 cells (11.4%)
+     - ``floorplan_redraw.rst``
+   * - route-1
+     - ``cce_bank``
+     - clock tree, global route, detailed route stopped
+     - not judged
+     - not judged
+     - repaired after the tree, 732 buffers
+     - 20 at the channel mouths, then 0
+     - stopped (DRT-0255)
+     - not judged
+     - ``floorplan_redraw.rst``

@@ -13,14 +13,13 @@ top level (`cce_top`), with 28 SRAM macros.
 
 ![Placed top level: four banks around the spine, packer and receive partition in the east column](runs/cce_top_placed.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: full
-RTL, testbench, models and constraints, with every level placed at 850 MHz
-(the top on placement views of its partitions), but the partitions
-overflow in their trial global route. Routing, clock trees,
-the top level's placement and sign-off runs are open (see below). The bench
-figures come from `signoff run --only design,bench,coverage,mutants` on the
-commit that added this README; the placement figures from run trial-1,
-recorded in `runs/trial_placement.rst`, on the same RTL and flow.
+**Status: not signed off.** Every level is placed at 850 MHz on the redrawn
+floorplans, and both partitions pass a trial global route within timing.
+The partitions' clock trees are built and their global routes close; their
+detailed routes, the top level's route, GDS and the sign-off runs are open
+(see below). The figures below come from the commit that changed this file,
+with the runs named in the table; the RTL is unchanged since commit 4813382,
+which changed assertions only.
 
 ## Targets and results
 
@@ -30,41 +29,51 @@ recorded in `runs/trial_placement.rst`, on the same RTL and flow.
 | Cell rate, full load | 6.0 to 6.1 cycles | 6.000 | bench `workload` |
 | Receive rate | at most 6.0 cycles a cell | 4.007 | bench `workload` |
 | Pick to first beat | at most 10 cycles | 9 (8 from the pick register) | RTL assertion, bench `latency` |
-| Bench, coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage` |
+| Bench | every run passes | 12 runs, 16 of 16 items | `signoff --only lock,design,bench` |
+| Coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| Bank cells (synthesis) | about 20,000 | 20,267 | trial-1 |
-| Receive cells (synthesis) | about 18,500 | 14,766 | trial-1 |
-| Top's own cells (synthesis) | about 15,500 | 12,907 | trial-1 |
-| Bank utilization | 53% | 52.4% | trial-1 placement |
-| Receive utilization | 55% | 52.1% | trial-1 placement |
-| Bank setup WNS, SS, func | within about 59 ps | 0.0 ps placed, -231.8 ps at trial route | trial-1 |
-| Receive setup WNS, SS, func | within about 59 ps | 0.0 ps placed, -159.0 ps at trial route | trial-1 |
-| Trial global route overflow | none | 12,617 bank, 28,026 receive | trial-1 |
-| Top setup WNS, SS, func | within about 59 ps | 0.0 ps placed, trial route not finished | trial-1 |
-| Outline | about 1.2:1 | 300.5 x 257.0 um (1.17:1) | trial-1 |
-| SLVT share | at most 35% | bank 11.1%, receive 19.7%, top 12.8% (placement) | trial-1 |
-| Sign-off, every level | SIGNOFF PASS | not run | |
+| Bank cells (synthesis) | about 20,000 | 19,040 | trial-3 |
+| Receive cells (synthesis) | about 18,500 | 14,768 | trial-3 |
+| Top's own cells (synthesis) | about 15,500 | 12,857 | trial-3 |
+| Bank utilization | 53% | 49.3% at placement, before tree and hold buffers | trial-3 |
+| Receive utilization | 55% | 51.5% at placement, before tree and hold buffers | trial-3 |
+| Trial global route overflow | none | bank 0, receive 60, top open | trial-3 |
+| Bank setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-3 |
+| Receive setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-3 |
+| Top setup WNS, SS, func | within about 59 ps | -0.3 ps placed (on placement views) | trial-3 |
+| Outline | about 1.2:1 | 300.5 x 257.0 um (1.17:1) | trial-3 |
+| Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
+| SLVT share | at most 35% | bank 6.3%, receive 18.3% (placement) | trial-3 |
+| Idle standard-cell power | at most 15% of full load | 8.2% (estimate on trial-1 placements) | `scripts/idle_power.py --placement-estimate` |
+| Sign-off, every level | SIGNOFF PASS | not run past `--early` | |
+
+Placement figures rest on the SRAMs' typical-only views and on placement
+parasitics, and are estimates.
 
 ## Open items
 
-- The partitions' trial global route overflows (12,617 and 28,026): the
-  SRAM rows leave the bank's logic too little contiguous room, so the
-  floorplans are being redrawn as the plan shows (`runs/trial_placement.rst`).
-- The partitions were resized to reach 53% and 55% (bank 83 x 126 um,
-  receive 96 x 126 um), and the receive partition's facing-pair layout did
-  not route at 80 um wide. This changes the plan's floorplan (R6) and needs
-  its review before it is frozen.
-- The top level's trial global route did not finish within an hour.
-- No level is routed, and no clock tree is built. Clock-gate, scan and
-  hold figures are therefore open.
-- Four bench cases that the models' counterexamples call for are not
-  written yet (`doc/models.rst`): packer reads in both slot phases with
-  events on the same SRAMs, a grant just before and just after a packer read
-  of its word, and a device reset twice with its first cell lost.
-- `signoff run` has been run only for lock, design, bench, coverage, mutants
-  and `--early`.
-- The project's own scripts for scan shift, four-state reset, flat timing,
-  SLVT share, idle power and the ECO's cell counts are not written yet.
+- The partitions' detailed routes, GDS and hand-off views, the top level's
+  clock tree and route, and `signoff run` on every level. The first detailed
+  route of the bank stopped at the pins of its flipped status SRAMs, which
+  sat half an M4 pitch off the tracks; both partitions are being placed
+  again with the fix (`runs/floorplan_redraw.rst`).
+- The top level's trial global route takes over an hour and had not ended
+  when this was written.
+- The receive partition's trial route leaves 60 overflow at its channel
+  mouths, and its hold repair inserts about 3,400 buffers, most at the
+  fabric input registers, whose budget counts from the mean clock arrival.
+- Port registers of the always-on clock came 50 to 66 ps after the mean of
+  all registers; `flow/common/clock_balance.tcl` moves their clock gates up
+  the tree, and the port skew is not yet checked by sign-off.
+- The flow's own timing mode bounds `scan_en` to the ring clock's registers
+  by the clock-crossing limit of one core period, which sign-off's modes do
+  not see; its repair reports about -200 ps there to no effect.
+- The root clock gates' enables include busy flags without a reset, so a
+  four-state gate simulation from power-up keeps them unknown; the idle
+  power check starts its flops at zero.
+- Four mutant survivors change only clock-gate enables and one an SRAM chip
+  enable, which the ports cannot see.
+- The ECO revision (`signoff/cce_top_eco.toml`) is not started.
 
 ## Building
 
@@ -75,12 +84,15 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, the bank's flow through placement with its checks, every level's synthesis and `signoff --early`, and the floorplan check |
+| `make ci` | the test command: bench with mutants, the bank's flow through global placement with its checks, every level's synthesis and `signoff --early`, and the floorplan check |
 | `make bench` | `signoff run signoff/cce_top.toml --only lock,design,bench` |
 | `make model` | the two Murphi models and their deliberate-fault runs |
-| `make place-cce_bank`, `make place-cce_rx` | a partition from synthesis through placement and a trial global route |
-| `make synth-cce_top` | the top level's synthesis with the partitions as black boxes |
+| `make place-cce_bank`, `make place-cce_rx` | a partition through placement and a trial global route |
+| `make final-cce_bank`, `make final-cce_rx` | a partition through its clock tree, route and GDS |
+| `make signoff` | every level from a clean checkout, `signoff run` on each, then `make checks` |
+| `make checks` | the own checks on the final databases: floorplan, scan shift, four-state reset, flat timing, idle power |
 
+A stage is made again when the content of one of its scripts changes.
 CI runs `.ci/run`, which installs what is missing and runs `make ci`.
 
 ## Documents
@@ -90,7 +102,8 @@ CI runs `.ci/run`, which installs what is missing and runs `make ci`.
 - `doc/interface.rst`: ports, registers and behaviour, fully enough to
   verify from.
 - `doc/constraints.rst`: clocks, modes, port budgets and exceptions.
-- `doc/verification.rst`: the bench runs and what each covers.
+- `doc/verification.rst`: the bench runs, the layout and gate-level checks,
+  flat timing and idle power.
 - `doc/models.rst`: the Murphi models and what they found.
 - `doc/design_review.rst`: the review findings and their tests.
 - `runs/`: the table of runs and a record of each run that decided something.
