@@ -125,6 +125,15 @@ foreach {inst root} $::sram_clock_nets {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# HOLD CELLS
+# The platform bars every cell named *xp*, the kit's delay cells among them.
+# An input port's budget counts from the mean clock arrival without common
+# path credit, so each input register wants 60 to 90 ps of hold delay at the
+# fast corner, and the receive partition's 259 fabric inputs took it past
+# the resizer's limit with BUFx2 (RSZ-0060 at 3,588 buffers). The delay
+# cells are freed for the repair after the tree.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 
 detailed_placement
