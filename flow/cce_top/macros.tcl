@@ -17,8 +17,14 @@ set halo {1.0 1.0 1.0 1.0}
 
 set west_x [snap_up [expr { $left + $::env(WEST_STRIP_WIDTH) }] 0.054]
 set east_x [snap_down [expr { $west_x + $bank_width + $::env(SPINE_WIDTH) }] 0.054]
-set lower_y [snap_up $bottom 0.27]
-set upper_y [snap_down [expr { $top - $bank_height }] 0.27]
+# A partition's pins stand on its own M4 tracks (offset 0.012, pitch 0.048),
+# so its origin must lie on the 0.048 grid for them to meet the top's, and
+# on the 0.27 row grid as well: 2.16 um covers both. The partitions are
+# 126.36 um tall, an odd number of half pitches, so a flipped one meets the
+# tracks from the same grid. The first trial route had the lower row half a
+# pitch off and overflowed 5,177, mostly at the receive partition's pins.
+set lower_y [snap_up $bottom 2.16]
+set upper_y [snap_down [expr { $top - $bank_height }] 2.16]
 set rx_x [snap_down [expr { $right - $rx_width }] 0.054]
 
 lassign [macros_of cce_bank] bank0 bank1 bank2 bank3
