@@ -146,6 +146,33 @@ bank on into detailed routing, six threads each.
 The receive partition's global route did not close in 30 rounds after its
 tree, with about 3,400 hold buffers, most at the fabric input registers.
 
+Trial-4 and the top's trial route
+---------------------------------
+
+With the flipped SRAMs on the tracks, both partitions were placed again
+(trial-4). Both trial routes close with no overflow and no setup miss.
+
+.. code-block:: none
+
+   cce_bank  cells 20306  utilization_pct 49.3  route_overflow 0  route_func_wns_slow_ps 0.0
+   cce_rx    cells 17019  utilization_pct 51.3  route_overflow 0  route_func_wns_slow_ps 0.0
+
+The top's trial route on the trial-3 placement ended after 1 h 35 min
+with 5,177 overflow, 3,618 of it on M6, and most of it beside the receive
+partition's fabric pins at the east edge:
+
+.. code-block:: none
+
+   M6              785283        175678           22.37%             9 /  0 / 3618
+   Total          4927669        894188           18.15%            16 / 15 / 5177
+
+The lower row of partitions stood at y = 1.08 um, which is half an M4
+pitch off the top's tracks, so no partition pin of that row met a track
+straight. The partitions now stand on a 2.16 um grid, which serves the
+tracks and the rows, and the top is being placed again. Its flow-mode
+worst slack at that route was -721 ps, which was not read further, since
+the detours behind it come from the same cause.
+
 .. image:: cce_bank_placed.png
 
 .. image:: cce_rx_placed.png

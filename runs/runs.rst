@@ -109,3 +109,33 @@ judged before the clock tree. Area is standard-cell area in um².
      - stopped (DRT-0255)
      - not judged
      - ``floorplan_redraw.rst``
+   * - trial-4
+     - ``cce_bank``
+     - placement, trial global route (flipped SRAMs on tracks)
+     - 0.0 placed, 0.0 routed
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,932 (49.3%)
+     - ``floorplan_redraw.rst``
+   * - trial-4
+     - ``cce_rx``
+     - placement, trial global route (flipped SRAMs on tracks)
+     - 0.0 placed, 0.0 routed
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,849 (51.3%)
+     - ``floorplan_redraw.rst``
+   * - trial-3
+     - ``cce_top``
+     - trial global route, 30 rounds, 1 h 35 min
+     - -721.0 routed (flow mode)
+     - not judged
+     - not run
+     - 5,177
+     - not run
+     - 21,539 cells
+     - ``floorplan_redraw.rst``

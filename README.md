@@ -35,15 +35,15 @@ which changed assertions only.
 | Bank cells (synthesis) | about 20,000 | 19,040 | trial-3 |
 | Receive cells (synthesis) | about 18,500 | 14,768 | trial-3 |
 | Top's own cells (synthesis) | about 15,500 | 12,857 | trial-3 |
-| Bank utilization | 53% | 49.3% at placement, before tree and hold buffers | trial-3 |
-| Receive utilization | 55% | 51.5% at placement, before tree and hold buffers | trial-3 |
-| Trial global route overflow | none | bank 0, receive 60, top open | trial-3 |
-| Bank setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-3 |
-| Receive setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-3 |
+| Bank utilization | 53% | 49.3% at placement, before tree and hold buffers | trial-4 |
+| Receive utilization | 55% | 51.3% at placement, before tree and hold buffers | trial-4 |
+| Trial global route overflow | none | bank 0, receive 0 (trial-4); top 5,177 (trial-3, partitions off the M4 tracks) | trial-4, trial-3 |
+| Bank setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-4 |
+| Receive setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-4 |
 | Top setup WNS, SS, func | within about 59 ps | -0.3 ps placed (on placement views) | trial-3 |
 | Outline | about 1.2:1 | 300.5 x 257.0 um (1.17:1) | trial-3 |
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3%, receive 18.3% (placement) | trial-3 |
+| SLVT share | at most 35% | bank 6.3%, receive 18.4% (placement) | trial-4 |
 | Idle standard-cell power | at most 15% of full load | 8.2% (estimate on trial-1 placements) | `scripts/idle_power.py --placement-estimate` |
 | Sign-off, every level | SIGNOFF PASS | not run past `--early` | |
 
