@@ -139,3 +139,13 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - 21,539 cells
      - ``floorplan_redraw.rst``
+   * - trial-4
+     - ``cce_top``
+     - placement on partition placement views, partitions on the 2.16 um grid
+     - -44.4 placed
+     - not judged
+     - not run
+     - trial route not finished
+     - not run
+     - 21,780 cells (11.5%)
+     - ``floorplan_redraw.rst``

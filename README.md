@@ -15,9 +15,10 @@ top level (`cce_top`), with 28 SRAM macros.
 
 **Status: not signed off.** Every level is placed at 850 MHz on the redrawn
 floorplans, and both partitions pass a trial global route within timing.
-The partitions' clock trees are built and their global routes close; their
-detailed routes, the top level's route, GDS and the sign-off runs are open
-(see below). The figures below come from the commit that changed this file,
+The bank's clock tree and global route close and its detailed route is
+under way; the receive partition's global route after its tree does not
+close yet; the top level's route, GDS and the sign-off runs are open (see
+below). The figures below come from the commit that changed this file,
 with the runs named in the table; the RTL is unchanged since commit 4813382,
 which changed assertions only.
 
@@ -40,7 +41,7 @@ which changed assertions only.
 | Trial global route overflow | none | bank 0, receive 0 (trial-4); top 5,177 (trial-3, partitions off the M4 tracks) | trial-4, trial-3 |
 | Bank setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-4 |
 | Receive setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-4 |
-| Top setup WNS, SS, func | within about 59 ps | -0.3 ps placed (on placement views) | trial-3 |
+| Top setup WNS, SS, func | within about 59 ps | -44.4 ps placed (on placement views) | trial-4 |
 | Outline | about 1.2:1 | 300.5 x 257.0 um (1.17:1) | trial-3 |
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% | bank 6.3%, receive 18.4% (placement) | trial-4 |
@@ -57,8 +58,11 @@ parasitics, and are estimates.
   route of the bank stopped at the pins of its flipped status SRAMs, which
   sat half an M4 pitch off the tracks; both partitions are being placed
   again with the fix (`runs/floorplan_redraw.rst`).
-- The top level's trial global route takes over an hour and had not ended
-  when this was written.
+- The top level's first complete trial route (trial-3, 1 h 35 min) overflowed
+  5,177, mostly at the receive partition's pins, because the lower row of
+  partitions stood half an M4 pitch off the top's tracks. The partitions now
+  stand on a 2.16 um grid (trial-4, placed at -44.4 ps), and that trial
+  route had not ended when this was written.
 - The receive partition's trial route leaves 60 overflow at its channel
   mouths, and its hold repair inserts about 3,400 buffers, most at the
   fabric input registers, whose budget counts from the mean clock arrival.
