@@ -33,16 +33,28 @@ module cce_packer
 
   // REQUESTS
   // A picked peer stays masked for three cycles, until its bank's flag shows
-  // the read's clears.
+  // the read's clears. The mask is registered from the first two pick
+  // stages, which are the last two of the next cycle, so no peer decode lies
+  // ahead of the arbiter. The newest pick needs no mask bit, because no pick
+  // is made in the cycle after a pick.
   logic [SEARCH_WIDTH - 1:0] request;
   logic [PEERS - 1:0]        in_flight;
+  logic [PEERS - 1:0]        in_flight_next;
 
   always_comb begin
-    in_flight = '0;
-    for (int stage = 0; stage < MASK_STAGES; stage++) begin
+    in_flight_next = '0;
+    for (int stage = 0; stage < MASK_STAGES - 1; stage++) begin
       if (pick_valid[stage]) begin
-        in_flight[pick_peer[stage]] = 1'b1;
+        in_flight_next[pick_peer[stage]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
     end
   end
 
@@ -159,6 +171,15 @@ module cce_packer
     @(posedge clk) disable iff (core_reset || |reset_history || !reset_seen)
       !$past(pick && cells_in_flight == 2'd0, 9) || ftx_valid && ftx_sop && ftx_dest == $past(grant_index, 9)
   );
+
+  // A peer is never picked again while an earlier pick of it is in any of
+  // the three mask stages.
+  for (genvar stage = 0; stage < MASK_STAGES; stage++) begin : g_mask_check
+    no_pick_in_flight: assert property (
+      @(posedge clk) disable iff (core_reset || !reset_seen)
+        !(pick && pick_valid[stage] && pick_peer[stage] == grant_index)
+    );
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bus_check
     first_half_on_time: assert property (
