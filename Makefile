@@ -26,6 +26,9 @@ define restart_after
 	mkdir -p $(call results,$(1)); echo $$digest > $$stage.inputs
 endef
 
+# A common hook script that only some levels' configurations name.
+named_in_config = $(if $(shell grep -l $(2) flow/$(1)/config.mk),flow/common/$(2).tcl)
+
 .PHONY: all
 all: $(addprefix place-,$(LEVELS))
 
@@ -52,7 +55,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
 .PHONY: $(addprefix place-,$(LEVELS))
 $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	$(call restart_after,$*,3_3_place_gp.odb,flow/scan/stitch.tcl $(wildcard flow/$*/global_place.tcl))
-	$(call restart_after,$*,3_5_place_dp.odb,flow/common/place_repair.tcl)
+	$(call restart_after,$*,3_5_place_dp.odb,flow/common/place_repair.tcl $(call named_in_config,$*,legalize))
 	$(call orfs,$*) place
 	@if [ ! build/$*/placed.odb -nt $(call results,$*)/3_place.odb ] \
 	  || [ flow/common/place_report.tcl -nt build/$*/place_report.txt ]; then \
@@ -93,8 +96,8 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 # level's build folder.
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
-	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl)
-	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl)
+	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl flow/common/legalize.tcl)
+	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl flow/common/legalize.tcl $(call named_in_config,$*,congested_route))
 	$(call orfs,$*) finish
 	cp $(call results,$*)/6_final.odb build/$*/final.odb
 	cp $(call results,$*)/6_final.gds build/$*/final.gds
@@ -173,7 +176,7 @@ ci:
 	$(MAKE) ci-early ci-floorplan
 
 ci-bench:
-	signoff run signoff/cce_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+	signoff run signoff/cce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 ci-place: global-place-cce_bank
 	@gawk -v faults="$(PLACE_FAULTS)" 'BEGIN { split(faults, names, " "); for (i in names) wanted[names[i]] = 1 } \

@@ -26,3 +26,6 @@ export PLACE_SETUP_MARGIN = 20
 export SCAN_CHAIN_CLOCKS = clk ring_clk
 export SCAN_SYNC_FIRST_STAGE = *.meta_reg
 export SCAN_BAND_HEIGHT = 5.4
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/congested_route.tcl

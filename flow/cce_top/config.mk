@@ -43,6 +43,12 @@ export SCAN_CHAIN_CLOCKS = clk ring_clk
 export SCAN_SYNC_FIRST_STAGE = *.meta_reg
 export SCAN_BAND_HEIGHT = 10.8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cce_top/global_place.tcl
+# Buffers on long wires over the partitions are moved off them before
+# legalizing.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/legalize.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/congested_route.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/cce_top/final_rc.tcl

@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/common/legalize.tcl
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree's wires run on
 # M5, with 19 ohm/um, and the tree builder sizes its buffers from this.

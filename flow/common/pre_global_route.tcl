@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/common/legalize.tcl
+
 # CHANNEL MOUTHS
 # After the tree and hold repair, the only overflow left in the bank was 20
 # vertical crossings at the mouths of the grant channels, at 50% usage over
