@@ -284,7 +284,9 @@ of equal depth to every partition. Flops have a synchronous reset or none.
 
 The clock trees are built by the flow and then reworked before timing
 repair. A clock gate with at most 12 registers drives them itself, without
-a tree of its own. Each SRAM takes its clock from the tree net ahead of its
+a tree of its own, and is sized up to ``ICGx5_ASAP7_75t_R`` for the clock
+slew limit of 60 ps. The gates of input port registers keep their trees,
+since those registers are held near the mean arrival. Each SRAM takes its clock from the tree net ahead of its
 input registers' clock gate, through a buffer beside its clock pin, so it is
 clocked a little before them and its inputs need few hold buffers. Clock
 gates whose registers arrive late on the always-on clock's delay chains are
@@ -384,6 +386,8 @@ Power
 The SRAMs are taken at 4 mW (256x64) and 5 mW (64x256), 116 mW in all, about
 1.5 W/mm² over the die before any standard cell. Each partition has M1 and M2
 rails and M3 and M5 straps, with M5 straps over every SRAM's M4 supply pins.
+An SRAM channel of 2 to 12 um also gets an M3 pair on its centre line, since
+its rows can fall between two M5 straps of one net.
 The top adds M6 and M7 straps and an M8/M9 mesh, fed at bumps 50 um apart for
 each rail, given as pad outlines on the M9 straps. The 3% static drop limit
 is shared as 2.5% at the top and 0.5% in each partition, because the drops of

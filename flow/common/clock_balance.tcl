@@ -55,31 +55,6 @@ set mean [expr { $total / [llength $register_pins] }]
 # corner. Gates of registers that take an input port straight from its pin
 # are moved until those registers are clocked up to PORT_GATE_LEAD_PS ahead
 # of the mean, which the input's setup budget affords.
-proc port_register_pins { } {
-  set pins {}
-  foreach port [[ord::get_db_block] getBTerms] {
-    if { [$port getIoType] != "INPUT" || [$port getNet] == "NULL" || [regexp {^(ring|scan)_} [$port getName]] } {
-      continue
-    }
-    set pending [list [$port getNet]]
-    for { set step 0 } { $step < 16 && [llength $pending] > 0 } { incr step } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-          lappend pending [[$inst findITerm Y] getNet]
-        } elseif { [is_register $inst] && [[$iterm getMTerm] getName] == "D" } {
-          lappend pins "[$inst getName]/CLK"
-        }
-      }
-    }
-  }
-  return $pins
-}
 set port_registers [dict create]
 foreach pin [port_register_pins] {
   dict set port_registers $pin 1

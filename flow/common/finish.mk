@@ -6,6 +6,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export GATE_SKEW_PS = 25
 export PORT_GATE_LEAD_PS = 15
 export SMALL_GATE_REGISTERS = 12
+export SMALL_GATE_CELL = ICGx5_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 

@@ -122,6 +122,44 @@ proc gate_subtree { gate } {
   return [list $buffers $sinks]
 }
 
+# Registers that take an input port through buffers only.
+proc port_register_pins { } {
+  set pins {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if { [$port getIoType] != "INPUT" || [$port getNet] == "NULL" || [regexp {^(ring|scan)_} [$port getName]] } {
+      continue
+    }
+    set pending [list [$port getNet]]
+    for { set step 0 } { $step < 16 && [llength $pending] > 0 } { incr step } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif { [is_register $inst] && [[$iterm getMTerm] getName] == "D" } {
+          lappend pins "[$inst getName]/CLK"
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# A gate of input port registers keeps its subtree, because those registers
+# are held near the mean arrival: without it, a bank's slice read address
+# came 81 ps early against a limit of 59. A gate that drives its registers
+# itself is the kit's strongest plain ICG, since an ICGx1 with 12 registers
+# gave them a clock slew of 159 ps at the typical corner, against 60.
+set port_register_names [dict create]
+foreach pin [port_register_pins] {
+  dict set port_register_names [file dirname $pin] 1
+}
+set strong_gate [[ord::get_db] findMaster $::env(SMALL_GATE_CELL)]
+
 set flattened 0
 set removed 0
 foreach gate [[ord::get_db_block] getInsts] {
@@ -136,6 +174,16 @@ foreach gate [[ord::get_db_block] getInsts] {
   if { [llength $buffers] == 0 || [llength $sinks] > $::env(SMALL_GATE_REGISTERS) } {
     continue
   }
+  set on_port 0
+  foreach sink $sinks {
+    if { [dict exists $port_register_names [[$sink getInst] getName]] } {
+      set on_port 1
+    }
+  }
+  if { $on_port } {
+    continue
+  }
+  $gate swapMaster $strong_gate
   foreach sink $sinks {
     $sink disconnect
     $sink connect $gated

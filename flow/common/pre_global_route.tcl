@@ -26,3 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# REPAIR MARGINS
+# After its detailed route the bank had 20 pins over the 320 ps slew limit,
+# scan inputs on the longer steps of a chain among them, where global-route
+# parasitics had shown none. The repair after global routing works to 80%
+# of the slew and capacitance limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

@@ -212,6 +212,32 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $chain [llength $order] [dict size $leaves] [expr { double($wire_after) / $dbu }] [expr { double($wire_before) / $dbu }]]
 }
 
+# PORT BUFFERS
+# A chain that met its scan_out port without a buffer now ends on a flop
+# whose output also feeds logic, so the port gets a buffer of its own.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set net [$scan_out getNet]
+  set driver [scan_driver $net]
+  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out disconnect
+  $scan_out connect $port_net
+  set box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 976 "scan_out\[$chain\] buffered."
+}
+
 # Buffers that served only a scan input before are left driving nothing.
 set removed 0
 set found 1
