@@ -88,8 +88,12 @@ note, section "Counterexamples and fixes".
        dropped, register reset values and no replayed ring write, no cell
        before ``TX_ENABLE``; then every peer present with every grant word
        dirty, and every cell exact (request, start, state, new
-       ``DEVICE_ID``, numbers continuing from before the reset, round-robin
-       order from peer 0)
+       ``DEVICE_ID``, round-robin order from peer 0); then a second core
+       reset in mid-traffic with ``PRESENT`` written as it ends and
+       ``TX_ENABLE`` right after, and the first cells exact (request, start,
+       status words ``s`` and ``8+s``, zero data, so no word left from
+       before the SRAM clear). The bench's model forgets the sequence
+       numbers at a core reset, so numbering across a reset is not checked
      - R5, R9
    * - ``ring_reset``
      - ring reset alone at twelve points of a ``REFRESH_INTERVAL`` write, an
@@ -127,10 +131,15 @@ note, section "Counterexamples and fixes".
      - R3, M1
    * - ``resync_load``
      - grants and status events for one peer at its bank's full rate, resync
-       requests from it in and out of sequence
+       requests from it in and out of sequence; then all 128 peers present
+       and served in groups of 16, each given a gap and then the remote's
+       request and start
      - a start reaches it within 60 cycles, with the request when both are
        due, no word is lost, and the bank takes at most one event of each
-       type every two cycles
+       type every two cycles; for every peer, after its gap the next cell
+       carries a request and no start, after the remote's request a start
+       and its status words, with per-destination numbers in sequence and
+       the word index of every slot exact
      - R2
    * - ``hot_words``
      - two grant words and two status words of one SRAM kept dirty; exact
@@ -767,6 +776,22 @@ The gates stopped at most 18 cycles after the last valid at the ports (the
 top's gate after a ring access, whose wake crosses from ``ring_clk``), and
 the 32 cycles keep that with margin. These are the gate and SRAM enables
 that the mutant check's survivors change, which no port shows.
+
+The bank partition's own mutant draw (``signoff run signoff/cce_bank.toml
+--only mutants``, through the same bench) leaves five survivors that no
+port of ``cce_top`` shows:
+
+- ``issue_sram_q`` or ``issue_status_q`` inverted in the status pipe. The
+  flop toggles on every edge while idle, and the modify registers read it
+  exactly two edges after an issue, which only comes in a read slot while
+  ``busy`` keeps the clock running, so it is read inverted twice.
+- ``dirty_valid`` left out of the status pipe's ``busy``. It is loaded at
+  the same edge as the slice's write enable, from the same condition, so
+  the slice already holds the partition's gate open.
+- The root gate's enable held at 1, which only adds clock edges in which
+  no gated register changes.
+- The reader's ``bus_sop`` reset value inverted. It differs only while
+  ``bus_valid`` is low, and its one user qualifies it with ``bus_valid``.
 
 The last two lines are ``PASS`` or ``FAIL``, one with both powers in mW and
 their ratio and one for the gating, and a failure exits with 1. The check

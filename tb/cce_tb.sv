@@ -1612,13 +1612,15 @@ module cce_tb;
     finish_run();
   end
 
-  // Core reset alone in mid-traffic, with an event, a cell and a ring access as it ends.
+  // Core reset alone in mid-traffic, with an event, a cell and a ring access as it ends, then a second reset after which
+  // peers are made present and the transmit enable set as fast as the ring allows.
   initial begin : test_core_reset
     logic [PEERS-1:0] peers;
     int unsigned rise_cycle;
     int unsigned gnt_at_rise;
     int unsigned fst_at_rise;
     int id_result;
+    int present_result;
     int source;
     int first_cell;
     int found;
@@ -1730,6 +1732,52 @@ module cce_tb;
       end
     end
     check_drained("core reset", 1'b1);
+
+    // second reset, PRESENT written as it ends and TX_ENABLE right after
+    load_pct = 60;
+    load_on = 1'b1;
+    wait_cycles(300);
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    holdoff_reported = 1'b0;
+    wait_cycles(RESET_ACT_CYCLES + 2);
+    load_on = 1'b0;
+    gnt_valid = 1'b0;
+    fst_valid = 1'b0;
+    side_done = 1'b0;
+    fork
+      begin
+        wait_ring_cycles(1);
+        ring_op(RING_RAW, NODE_TOP, 1'b1, REG_PRESENT, 8'hFF, 0, "");
+        present_result = ring_done_result;
+        side_done = 1'b1;
+      end
+    join_none
+    wait_ring_cycles(2);
+    rst_n = 1'b1;
+    model_reset_due = 1'b1;
+    wait_side();
+    exact = 1'b1;
+    if (present_result == RING_DONE) begin
+      for (int p = 0; p < 8; p++)
+        present[p] = 1'b1;
+    end else begin
+      if (present_result != RING_ERROR)
+        fail("the PRESENT write at the end of the second core reset got no answer");
+      ring_write(NODE_TOP, REG_PRESENT, 8'hFF);
+    end
+    first_cell = tx_log.size();
+    ring_write(NODE_TOP, REG_CONTROL, 8'h01);
+    wait_quiet("core reset, enabled at once");
+    exact = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      found = find_cell(p, first_cell, 1'b0, 1'b0);
+      if (found < 0 || !tx_log[found].request || !tx_log[found].start || tx_log[found].words[15:0] == '0)
+        fail($sformatf("first cell to peer %0d after the second reset lacks its resync entries or state", p));
+    end
+    $display("core reset: PRESENT written as the second reset ended was answered %0s", (present_result == RING_DONE) ? "done" :
+             "error");
+    check_drained("second core reset", 1'b1);
     finish_run();
   end
 
@@ -2058,7 +2106,72 @@ module cce_tb;
     finish_run();
   end
 
-  // A resync request under full grant load: the cell that answers it carries the start.
+  // EVERY PEER IN TURN
+  // Each group of peers gets a gap and then the remote's own request while TX_ENABLE is 0, so every cell that
+  // follows is checked exactly. Peers of one bank are served in different groups, so their sequence numbers part.
+  task automatic set_enable(input bit enable);
+    ring_write(NODE_TOP, REG_CONTROL, 8'(enable));
+    wait_quiet(enable ? "every peer, enabled" : "every peer, disabled");
+  endtask
+
+  task automatic resync_each_peer(input int group_size);
+    int group_first;
+    int peer;
+    int found;
+
+    exact = 1'b1;
+    write_present('1);
+    for (int p = 0; p < PEERS; p++)
+      if (!remote_started[p])
+        rx_cell(p, 1'b0, 1'b1, 2);
+    wait_quiet("every peer, reset state");
+
+    for (int first = 0; first < PEERS; first += group_size) begin
+      // gap, with status and grant words waiting
+      set_enable(1'b0);
+      for (int i = 0; i < group_size; i++) begin
+        peer = first + i;
+        if (i % 2 == 0)
+          toggle_status(peer, 64 * ((i / 2) % 8) + peer % 64, 0);
+        if (i % 4 == 0)
+          toggle_status(peer, 512 + 64 * ((peer / 4) % 8) + i, 0);
+        for (int sram = 2; sram < 6; sram++)
+          push_grant(peer, 32 * (8 * (sram - 2) + (peer + sram) % 8) + peer % 32, 0);
+        rx_cell(peer, 1'b0, 1'b0, 2, -1, 1);
+      end
+      wait_quiet("every peer, gaps");
+      group_first = tx_log.size();
+      set_enable(1'b1);
+      for (int i = 0; i < group_size; i++) begin
+        peer = first + i;
+        found = find_cell(peer, group_first, 1'b0, 1'b0);
+        if (found < 0 || !tx_log[found].request || tx_log[found].start)
+          fail($sformatf("peer %0d: the first cell after its gap lacks the resync request, or carries a start", peer));
+      end
+
+      // the remote's resync start and request
+      set_enable(1'b0);
+      for (int i = 0; i < group_size; i++) begin
+        peer = first + i;
+        for (int sram = 2; sram < 6; sram++)
+          push_grant(peer, 32 * (8 * (sram - 2) + (peer + sram + 4) % 8) + (peer + 7) % 32, 0);
+        rx_cell(peer, 1'b1, 1'b1, 2);
+      end
+      wait_quiet("every peer, requests");
+      group_first = tx_log.size();
+      set_enable(1'b1);
+      for (int i = 0; i < group_size; i++) begin
+        peer = first + i;
+        found = find_cell(peer, group_first, 1'b0, 1'b0);
+        if (found < 0 || tx_log[found].request || !tx_log[found].start || tx_log[found].words[15:0] == '0)
+          fail($sformatf("peer %0d: the first cell after its remote's request lacks the start or status words, or asks back",
+                         peer));
+      end
+    end
+    exact = 1'b0;
+  endtask
+
+  // A resync request under full grant load: the cell that answers it carries the start. Then every peer in turn.
   initial begin : test_resync_load
     logic [PEERS-1:0] peers;
     int remote;
@@ -2109,6 +2222,8 @@ module cce_tb;
       end
     end
     check_drained("resync load", 1'b1);
+    resync_each_peer(16);
+    check_drained("every peer", 1'b1);
     finish_run();
   end
 
