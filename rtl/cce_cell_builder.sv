@@ -21,17 +21,21 @@ module cce_cell_builder
 
   // MERGED BUS
   // A bank drives zeros while its bus is idle, so the four buses are ORed.
+  // The upper pair (u_bank0, u_bank1) and the lower pair (u_bank2, u_bank3)
+  // face each other across the spine at their pin bands, and each pair is
+  // merged there first, so that one bus crosses each of u_bank1 and u_bank3.
+  // The pair buses are kept through synthesis for that placement.
   logic         merged_valid;
   logic         merged_sop;
   logic [255:0] merged_data;
   logic [255:0] merged_next;
 
-  always_comb begin
-    merged_next = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      merged_next = merged_next | bus_data[bank];
-    end
-  end
+  (* keep *) logic [255:0] upper_bus;
+  (* keep *) logic [255:0] lower_bus;
+
+  assign upper_bus = bus_data[0] | bus_data[1];
+  assign lower_bus = bus_data[2] | bus_data[3];
+  assign merged_next = upper_bus | lower_bus;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
