@@ -16,4 +16,11 @@ if { [info commands ::stock_global_route] == "" } {
   }
 }
 
+# ANTENNAS
+# The kit has no antenna rules and no diode cell, so the flow's antenna
+# repair after global routing finds nothing. After a congested incremental
+# route it also left no routes behind, and the flow's next parasitics
+# estimate stopped the receive partition (EST-0005). It is skipped.
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 source $::env(PROJECT_ROOT)/flow/common/pre_global_route.tcl
