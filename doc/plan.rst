@@ -386,8 +386,8 @@ Power
 The SRAMs are taken at 4 mW (256x64) and 5 mW (64x256), 116 mW in all, about
 1.5 W/mm² over the die before any standard cell. Each partition has M1 and M2
 rails and M3 and M5 straps, with M5 straps over every SRAM's M4 supply pins.
-An SRAM channel of 2 to 12 um also gets an M3 pair on its centre line, since
-its rows can fall between two M5 straps of one net.
+An SRAM channel of 2 to 12 um whose rows miss the M5 straps of one net gets
+one more M5 pair on its centre line.
 The top adds M6 and M7 straps and an M8/M9 mesh, fed at bumps 50 um apart for
 each rail, given as pad outlines on the M9 straps. The 3% static drop limit
 is shared as 2.5% at the top and 0.5% in each partition, because the drops of

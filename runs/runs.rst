@@ -209,3 +209,43 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - not judged
      - ``route_2.rst``
+   * - route-3
+     - ``cce_bank``
+     - clock tree to GDS, sign-off (first)
+     - +38.6 (sign-off, every mode and corner)
+     - 0
+     - +5.1 ps; 323 buffers after the tree
+     - 0 (43.9%)
+     - 0 (router); sign-off drc passed
+     - 3,109 (52.3%)
+     - ``route_3.rst``
+   * - route-3
+     - ``cce_bank``
+     - clock tree to GDS, sign-off (channel M3 pairs, ICGx5 gates)
+     - +18.7 (sign-off, every mode and corner)
+     - 0
+     - +7.7 ps
+     - 0 (43.9%)
+     - 0 (router); sign-off drc passed
+     - 3,118 (53.2%)
+     - ``route_3.rst``
+   * - route-3
+     - ``cce_rx``
+     - clock tree, global route, detailed route started
+     - not judged
+     - not judged
+     - 395 buffers after the tree, 400 at global route
+     - 67 (46.4%)
+     - running
+     - not judged
+     - ``route_3.rst``
+   * - route-3, scratch
+     - ``cce_top`` on the 309.10 um die
+     - placement, clock tree, global route (30 rounds stopped)
+     - -100.4 placed; 0.0 with the registered in-flight mask
+     - 0 placed
+     - 236 buffers after the tree
+     - about 1,000 after 20 rounds (former bus merge)
+     - not run
+     - 2,380 placed
+     - ``route_3.rst``

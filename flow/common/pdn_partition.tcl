@@ -15,18 +15,30 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 
 # CHANNEL STRAPS
 # A channel between two SRAMs that is narrower than the M5 pitch can miss a
-# net's straps. The bank's west grant channel (5.3 um of rows) had no VSS
-# strap over it, so its rails reached the grid only at their ends and its
-# top row dropped 9.9 mV (1.4%). Each channel of 2 to 12 um gets an M3 pair on
-# its centre line.
+# net's straps. In the bank's west grant channel (5.3 um of rows) both VSS
+# straps fell in the SRAM halos, its rails reached the grid only through the
+# band at the channel's mouth, and its top row dropped 9.9 mV (1.4%). Where
+# a channel of 2 to 12 um has no strap of one net fully over its rows, it
+# gets one more M5 pair on its centre line. An M3 pair there does not serve,
+# because M3 meets M5 nowhere, and it pushed the stacked vias off the M5
+# straps beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_left [[$block getCoreArea] xMin]
+set core_left [expr { double([[$block getCoreArea] xMin]) / $dbu }]
+set strap_width 0.12
+set strap_step 0.192                ;# VSS centre to VDD centre
+set strap_pitch 5.4
+set strap_offset 1.5
+set halo 1.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     lappend macro_boxes [$inst getBBox]
   }
+}
+proc strap_over { first left right pitch width } {
+  set k [expr { ceil(($left + $width / 2 - $first) / $pitch) }]
+  return [expr { $first + $k * $pitch + $width / 2 <= $right }]
 }
 foreach west $macro_boxes {
   foreach east $macro_boxes {
@@ -34,9 +46,18 @@ foreach west $macro_boxes {
     if { $gap < 2 * $dbu || $gap > 12 * $dbu || [$east yMax] <= [$west yMin] || [$east yMin] >= [$west yMax] } {
       continue
     }
-    set centre [expr { ([$west xMax] + [$east xMin]) / 2.0 }]
-    set offset [expr { ($centre - $core_left) / $dbu - 0.117 }]
-    add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.144 -pitch 10.8 -offset $offset -number_of_straps 1
+    set left [expr { double([$west xMax]) / $dbu + $halo }]
+    set right [expr { double([$east xMin]) / $dbu - $halo }]
+    set vss_first [expr { $core_left + $strap_offset }]
+    set vdd_first [expr { $vss_first + $strap_step }]
+    if { [strap_over $vss_first $left $right $strap_pitch $strap_width] \
+      && [strap_over $vdd_first $left $right $strap_pitch $strap_width] } {
+      continue
+    }
+    set centre [expr { ($left + $right) / 2 }]
+    set offset [expr { $centre - $strap_step / 2 - $core_left }]
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch \
+      -offset $offset -number_of_straps 1
   }
 }
 

@@ -122,41 +122,69 @@ proc gate_subtree { gate } {
   return [list $buffers $sinks]
 }
 
-# Registers that take an input port through buffers only.
+# Registers whose data input an input port reaches through logic alone.
+# The clock, ring and scan ports are left out.
 proc port_register_pins { } {
-  set pins {}
+  set seen [dict create]
+  set visited [dict create]
   foreach port [[ord::get_db_block] getBTerms] {
-    if { [$port getIoType] != "INPUT" || [$port getNet] == "NULL" || [regexp {^(ring|scan)_} [$port getName]] } {
+    if { [$port getIoType] != "INPUT" || [$port getNet] == "NULL" \
+      || [regexp {^(ring_|scan_|clk$)} [$port getName]] } {
       continue
     }
     set pending [list [$port getNet]]
-    for { set step 0 } { $step < 16 && [llength $pending] > 0 } { incr step } {
+    for { set step 0 } { $step < 4096 && [llength $pending] > 0 } { incr step } {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
+      if { [dict exists $visited $net] } {
+        continue
+      }
+      dict set visited $net 1
       foreach iterm [$net getITerms] {
         if { ![$iterm isInputSignal] } {
           continue
         }
         set inst [$iterm getInst]
-        if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-          lappend pending [[$inst findITerm Y] getNet]
-        } elseif { [is_register $inst] && [[$iterm getMTerm] getName] == "D" } {
-          lappend pins "[$inst getName]/CLK"
+        if { [is_register $inst] } {
+          if { [[$iterm getMTerm] getName] == "D" } {
+            dict set seen "[$inst getName]/CLK" 1
+          }
+        } elseif { ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend pending [$output getNet]
+            }
+          }
         }
       }
     }
   }
-  return $pins
+  return [dict keys $seen]
 }
 
-# A gate of input port registers keeps its subtree, because those registers
-# are held near the mean arrival: without it, a bank's slice read address
-# came 81 ps early against a limit of 59. A gate that drives its registers
-# itself is the kit's strongest plain ICG, since an ICGx1 with 12 registers
-# gave them a clock slew of 159 ps at the typical corner, against 60.
+# A gate of registers on port paths keeps its subtree, because sign-off
+# holds those registers near the mean arrival, and it counts a register
+# that launches into an SRAM among them: a bank's slice read address
+# register came 81 ps early without its subtree, against a limit of 59. A
+# gate that drives its registers itself is the kit's strongest plain ICG,
+# since an ICGx1 with 12 registers gave them a clock slew of 159 ps at the
+# typical corner, against 60.
 set port_register_names [dict create]
 foreach pin [port_register_pins] {
   dict set port_register_names [file dirname $pin] 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      set register [launching_register $iterm]
+      if { $register != "NULL" } {
+        dict set port_register_names [$register getName] 1
+      }
+    }
+  }
 }
 set strong_gate [[ord::get_db] findMaster $::env(SMALL_GATE_CELL)]
 

@@ -11,18 +11,17 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Placed top level (trial-5, before the receive partition was widened): four banks around the spine, packer and receive partition in the east column](runs/cce_top_placed.png)
+![Top level placed on the 309.10 x 257.04 um die (route-3 scratch build): four banks around the spine, packer upper right, receive partition lower right](runs/cce_top_placed.png)
 
-**Status: not signed off.** Every level is placed at 850 MHz on the redrawn
-floorplans. The bank's clock tree and global route close and its detailed
-route is under way; the receive partition's global route after its tree
-left 1,122 overflow in its 28 um SRAM channel, so it is widened to
-104.76 um (72 in a scratch build) and the die to 309.10 um; the top level's
-trial route on the partitions' placement views leaves 21 single-track
-overflows. No level has GDS or a sign-off run past
-`--early` yet (see below). The figures come from the commit that changed
-this file, with the runs named in the table and in `runs/runs.rst`; the RTL
-is unchanged since commit 4813382, which changed assertions only.
+**Status: not signed off.** The bank partition is routed with no DRC
+violation and passes 25 of the sign-off command's checks; it still fails
+static IR drop and one port register's clock skew, and a third route with
+the fixes for both was under way at this commit. The receive partition's
+detailed route was under way. The top level is placed at 850 MHz on the
+309.10 um die with every path met, and its global route is being worked
+on; no top GDS exists yet. Figures come from the runs named in the table
+and in `runs/runs.rst` (route-3, scripts of this commit unless a row says
+otherwise). The RTL is frozen from this commit (see below).
 
 ## Targets and results
 
@@ -33,61 +32,69 @@ is unchanged since commit 4813382, which changed assertions only.
 | Receive rate | at most 6.0 cycles a cell | 4.007 | bench `workload` |
 | Pick to first beat | at most 10 cycles | 9 (8 from the pick register) | RTL assertion, bench `latency` |
 | Bench | every run passes | 12 runs, 16 of 16 items | `signoff --only lock,design,bench` |
-| Coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| Bank cells (synthesis) | about 20,000 | 19,040 | trial-3 |
-| Receive cells (synthesis) | about 18,500 | 14,768 | trial-3 |
-| Top's own cells (synthesis) | about 15,500 | 12,857 | trial-3 |
-| Bank utilization | 53% | 49.3% at placement, before tree and hold buffers | trial-4 |
-| Receive utilization | 55% | 51.3% at placement at 96.12 um wide (trial-4), which does not route after the tree; about 44% at 104.76 um wide (scratch build) | trial-4, `runs/route_2.rst` |
-| Trial global route overflow | none | bank 0, receive 0 (trial-4); top 21 single-track cells (trial-5) | trial-4, trial-5 |
-| Bank setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-4 |
-| Receive setup WNS, SS, func | within about 59 ps | 0.0 ps placed and at the trial route | trial-4 |
-| Top setup WNS, SS, func | within about 59 ps | -42.8 ps placed (on placement views); -567.6 ps at the trial route before repair | trial-5 |
-| Outline | about 1.2:1 | 309.1 x 257.0 um (1.20:1) with the wider receive partition, not yet placed; 300.5 x 257.0 um (1.17:1) in trial-5 | `flow/cce_top/config.mk` |
+| Coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage`, in CI |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, in CI |
+| Mutants, bank | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `signoff run signoff/cce_bank.toml` |
+| Bank cells (synthesis) | about 20,000 | 19,040 | route-3 |
+| Receive cells (synthesis) | about 18,500 | 14,768 | route-3 |
+| Top's own cells (synthesis) | about 15,500 | 13,408 | route-3 |
+| Bank utilization | 53% | 53.2% routed | route-3, `scripts/check_floorplan.py --final` |
+| Receive utilization | 55% | about 44% (placement at 104.76 um wide); listed in `signoff/pending` | route-2 |
+| Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-3 |
+| Bank setup and hold, every mode and corner | not negative | setup +18.7 ps, hold +7.7 ps | route-3 sign-off |
+| Bank static IR drop | 0.5% | VSS 1.81%, VDD 1.83% (SRAM channel top rows) | route-3 sign-off |
+| Bank port skew | 5% of the period (58.8 ps) | 76.0 ps, one register of 394 | route-3 sign-off |
+| Bank scan shift | every chain | 2 chains, 3,797 flops | `scripts/scan_shift.py`, route-3 |
+| Top setup WNS, SS, func, placed | within about 59 ps | 0.0 ps (worst clk endpoint +33.9 ps) | route-3 scratch |
+| Global route overflow after the tree | none | bank 0 (43.9% usage), receive 67 (46.4%), top about 1,000 with the former bus merge (scratch) | route-3 |
+| Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3%, receive 18.4% (placement) | trial-4 |
+| SLVT share | at most 35% | bank 6.3% routed; receive 18.4% placed | route-3, trial-4 |
 | Idle standard-cell power | at most 15% of full load | 6.6% (estimate on trial-4 placements); every root gate closed and every SRAM disabled in the idle window | `scripts/idle_power.py --placement-estimate` |
-| Hold buffers after the tree | few enough to route | bank 323, receive 663 (route-1: bank 732, receive 3,624 when it stopped) | route-2 |
-| Global route after the tree | no overflow | bank 0; receive 1,122 at 96.12 um wide, 72 at 104.76 um (scratch), each then stopped in repair (DPL-0036) | route-2 |
-| Sign-off, every level | SIGNOFF PASS | not run past `--early` | |
+| Sign-off, every level | SIGNOFF PASS | bank: FAIL (ir, clocks); receive and top not run | route-3 |
 
-Placement figures rest on the SRAMs' typical-only views and on placement
-parasitics, and are estimates.
+Figures that rest on the SRAMs' typical-only views or on placement
+parasitics are estimates.
+
+## RTL freeze
+
+The RTL is frozen from this commit. Its last changes came from the top's
+placement on the wider die: the packer's in-flight mask is a register, so
+that no peer decode stands ahead of the round-robin search (placed WNS
+-100.4 ps before), and the bank buses are merged pairwise at their pin bands
+(`runs/route_3.rst`). CI runs coverage from here on. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The receive partition did not route at 96.12 um wide: after its clock
-  tree, global routing left 1,122 overflow at the mouths of its SRAM
-  channel, where both pairs' buses turn into the logic band, and the repair
-  after global routing stopped with two buffers that found no site
-  (DPL-0036). A 40-row taller partition left 2,896 and one 8.64 um wider
-  (a 36.5 um channel) 72, in scratch builds (`runs/route_2.rst`). The
-  partition is now 104.76 um wide and the die 309.10 um, which takes its
-  utilization to about 44% against the 55% target (listed in
-  `signoff/pending`; review finding F7); the wider partition and the top on
-  it are still to be built through their routes. The repair after global
-  routing stopped there too, on one long-wire buffer without a site
-  (DPL-0036), which the next route must clear.
-- The bank's detailed route had 3,636 violations in its fourth pass when
-  this was written; its GDS, views and sign-off run follow it.
-- The top's first full route needs both partitions' routed views. Its trial
-  route leaves 21 single-track overflows (17 in a strip over `u_bank1`
-  where only M6 runs east-west), and its long wires to the banks read
-  -567.6 ps before repair on global-route parasitics.
+- Bank partition: the static drop in the SRAM channels' top rows (the west
+  channel had no VSS strap over its rows, and a first fix with M3 straps
+  made both channels worse), and one slice read-address register clocked
+  76 ps early by a clock gate without a tree. Both fixes are in this
+  commit's scripts (an M5 pair where a channel misses a net's straps; a
+  gate of registers on port paths, SRAM inputs included, keeps its tree),
+  and the third route was running when this was written.
+- Receive partition: its detailed route on the fixed scripts; then GDS and
+  sign-off. Its utilization stays about 44% against 55%, because only the
+  wider SRAM channel routes (`signoff/pending`, review finding F7).
+- Top: the global route of the placement on the 309.10 um die overflowed
+  about 1,000 cells in the spine, where the four banks' buses met one merge
+  at the upper pin band. The buses are now merged pairwise at both pin
+  bands; the top's route, GDS and sign-off follow the partitions' routed
+  views.
 - The flow's own timing mode bounds `scan_en` to the ring clock's registers
   by the clock-crossing limit of one core period, which sign-off's modes do
-  not see; its repair reports about -200 ps there to no effect.
+  not see; its repair reports about -220 ps there to no effect.
 - The root clock gates' enables include busy flags without a reset, so a
   four-state gate simulation from power-up keeps them unknown; the idle
-  power check starts its flops at zero.
-- Five mutant survivors change only clock-gate enables or an SRAM chip
-  enable, which the ports cannot see, and the bench may not reach inside
-  the design. The idle power check holds those gates closed and those
-  enables low in the idle window on the gate netlists instead.
-- Port skew and hold at the port registers are not yet judged by sign-off.
-  The fabric input registers need two delay cells each, because their
-  budget counts from the mean clock arrival without common-path credit.
+  power check starts its flops at zero. The four-state reset check on the
+  synthesized netlists passes (8 control outputs known after reset).
+- Five mutant survivors in the bank's draw change only clock-gate enables, a
+  flag read twice inverted or a value that no user reads, which no port
+  shows (`doc/verification.rst`). The idle power check holds those gates
+  closed and those enables low in the idle window on the gate netlists.
+- Flat timing, the idle power figure and the reset check on final netlists
+  wait for the top's GDS.
 - The ECO revision (`signoff/cce_top_eco.toml`) is not started.
 
 ## Building
