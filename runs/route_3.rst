@@ -175,3 +175,46 @@ before them. Its power grid is the same under both versions (it has no
 channel under 12 um), but its clock tree still flattens the gates of
 port-path and SRAM-input registers, so it is built again once it has shown
 its own sign-off misses.
+
+Top global route and the bus merge
+----------------------------------
+
+The top was taken through its clock tree and global route in scratch
+builds of this commit's scripts, on the bank's first routed views and the
+receive partition's placed ones. The first global route (30 rounds) still
+had 1,061 overflow after 10 rounds and 1,013 after 20, nearly all
+horizontal, in the spine at y 140 to 200 um: 475 of the nets named there
+were bits of ``bank_bus_data``. The four banks' buses met one OR4 merge
+beside the upper pin band (x 106 um, y 160 to 173 um), so the lower
+banks' 512 bits ran up the spine, and two banks' buses crossed
+``u_bank1`` on M6 within its 39 um pin band. The RTL now merges the upper
+pair (``u_bank0``, ``u_bank1``) and the lower pair (``u_bank2``,
+``u_bank3``) separately, each pair facing across the spine at its own pin
+band, and keeps the two pair buses through synthesis, so that one bus
+crosses each of ``u_bank1`` and ``u_bank3``. The next scratch route had
+156 overflow after 10 rounds, all of it horizontal over ``u_bank1`` at
+y 160 to 180 um. It was stopped there to free the cores. The top's route
+to GDS waits for both partitions' routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top global route, scratch
+     - Overflow after 10 rounds
+     - After 20 rounds
+   * - one merge of four buses
+     - 1,061
+     - 1,013
+   * - merged pairwise at the pin bands
+     - 156
+     - not reached
+
+Receive partition route
+-----------------------
+
+The receive partition's global route after the tree ended at 67 overflow
+(46.4% usage), at the mouth of its upper SRAM pair (x 30 to 70 um,
+y 70 to 90 um), where the sequence-check table fills the channel between
+the SRAM pins. Its detailed route converged slowly: 26,372 violations after
+the first pass, 16,742 after the second and 16,972 after the third,
+against 11,899, 2,497 and 2,057 in the bank, and it was stopped there.

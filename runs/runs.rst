@@ -231,12 +231,12 @@ judged before the clock tree. Area is standard-cell area in um².
      - ``route_3.rst``
    * - route-3
      - ``cce_rx``
-     - clock tree, global route, detailed route started
+     - clock tree, global route, detailed route stopped after 3 passes
      - not judged
      - not judged
      - 395 buffers after the tree, 400 at global route
      - 67 (46.4%)
-     - running
+     - 26,372, 16,742, 16,972 (not converging)
      - not judged
      - ``route_3.rst``
    * - route-3, scratch

@@ -17,7 +17,7 @@ top level (`cce_top`), with 28 SRAM macros.
 violation and passes 25 of the sign-off command's checks; it still fails
 static IR drop and one port register's clock skew, and a third route with
 the fixes for both was under way at this commit. The receive partition's
-detailed route was under way. The top level is placed at 850 MHz on the
+detailed route did not converge and was stopped. The top level is placed at 850 MHz on the
 309.10 um die with every path met, and its global route is being worked
 on; no top GDS exists yet. Figures come from the runs named in the table
 and in `runs/runs.rst` (route-3, scripts of this commit unless a row says
@@ -51,7 +51,7 @@ otherwise). The RTL is frozen from this commit (see below).
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% | bank 6.3% routed; receive 18.4% placed | route-3, trial-4 |
 | Idle standard-cell power | at most 15% of full load | 6.6% (estimate on trial-4 placements); every root gate closed and every SRAM disabled in the idle window | `scripts/idle_power.py --placement-estimate` |
-| Sign-off, every level | SIGNOFF PASS | bank: FAIL (ir, clocks); receive and top not run | route-3 |
+| Sign-off, every level | SIGNOFF PASS | bank: FAIL (ir, clocks); receive and top not run (no GDS) | route-3 |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
@@ -74,9 +74,14 @@ a reason from a report, a review or a failing test.
   commit's scripts (an M5 pair where a channel misses a net's straps; a
   gate of registers on port paths, SRAM inputs included, keeps its tree),
   and the third route was running when this was written.
-- Receive partition: its detailed route on the fixed scripts; then GDS and
-  sign-off. Its utilization stays about 44% against 55%, because only the
-  wider SRAM channel routes (`signoff/pending`, review finding F7).
+- Receive partition: its detailed route did not converge (26,372, 16,742
+  and 16,972 violations after three passes, against 11,899, 2,497 and
+  2,057 in the bank) and was stopped. Its global route after the tree left
+  67 overflow at the mouth of the upper SRAM pair, where the
+  sequence-check table fills the channel between the SRAMs' 256-bit pin
+  edges. No GDS or sign-off run exists for it yet. Its utilization stays
+  about 44% against 55%, because only the wider SRAM channel routes
+  globally (`signoff/pending`, review finding F7).
 - Top: the global route of the placement on the 309.10 um die overflowed
   about 1,000 cells in the spine, where the four banks' buses met one merge
   at the upper pin band. The buses are now merged pairwise at both pin
