@@ -218,3 +218,12 @@ y 70 to 90 um), where the sequence-check table fills the channel between
 the SRAM pins. Its detailed route converged slowly: 26,372 violations after
 the first pass, 16,742 after the second and 16,972 after the third,
 against 11,899, 2,497 and 2,057 in the bank, and it was stopped there.
+
+A scratch run of the first two passes on the same global route, with
+its violation report written, put them in the channel's middle rather than
+at the SRAMs' pin edges: of 16,742 violations, 10,150 lay within
+x 40 to 70 um and y 70 to 100 um, where the sequence-check table stands,
+and 1,667 within 2.5 um of a pin edge. Most were end-of-line keep-outs
+(7,040), shorts (4,486) and spacing (1,921), on M3 (5,384), M4 (5,188) and
+M2 (3,402). The next attempt therefore takes cell density out of the
+channel's middle, and is judged at a detailed-route pass.

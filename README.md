@@ -79,6 +79,8 @@ a reason from a report, a review or a failing test.
   2,057 in the bank) and was stopped. Its global route after the tree left
   67 overflow at the mouth of the upper SRAM pair, where the
   sequence-check table fills the channel between the SRAMs' 256-bit pin
+  edges; a scratch run of two passes put 10,150 of its 16,742 violations
+  in the channel's middle (x 40 to 70 um, y 70 to 100 um), not at the pin
   edges. No GDS or sign-off run exists for it yet. Its utilization stays
   about 44% against 55%, because only the wider SRAM channel routes
   globally (`signoff/pending`, review finding F7).
