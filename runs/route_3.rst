@@ -227,3 +227,11 @@ and 1,667 within 2.5 um of a pin edge. Most were end-of-line keep-outs
 (7,040), shorts (4,486) and spacing (1,921), on M3 (5,384), M4 (5,188) and
 M2 (3,402). The next attempt therefore takes cell density out of the
 channel's middle, and is judged at a detailed-route pass.
+
+Third bank route
+----------------
+
+With the M5 channel pair and the kept trees the bank routed clean once
+more (9 passes, 72 minutes: 11,854, 2,653, 2,137, 101, 9, 8, 8, 8, 0).
+Its GDS was being written when this record was committed, and its
+sign-off run is still to come.

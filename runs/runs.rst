@@ -230,6 +230,16 @@ judged before the clock tree. Area is standard-cell area in um².
      - 3,118 (53.2%)
      - ``route_3.rst``
    * - route-3
+     - ``cce_bank``
+     - clock tree to detailed route (M5 channel pair, trees kept)
+     - not judged
+     - not judged
+     - not judged
+     - 0 (44.1%)
+     - 0 (router)
+     - not judged
+     - ``route_3.rst``
+   * - route-3
      - ``cce_rx``
      - clock tree, global route, detailed route stopped after 3 passes
      - not judged

@@ -15,8 +15,10 @@ top level (`cce_top`), with 28 SRAM macros.
 
 **Status: not signed off.** The bank partition is routed with no DRC
 violation and passes 25 of the sign-off command's checks; it still fails
-static IR drop and one port register's clock skew, and a third route with
-the fixes for both was under way at this commit. The receive partition's
+static IR drop and one port register's clock skew, and its third route, with
+the fixes for both in this commit's scripts, ended with no DRC violation
+(9 passes, 72 minutes) just before this landing, without a sign-off run
+yet. The receive partition's
 detailed route did not converge and was stopped. The top level is placed at 850 MHz on the
 309.10 um die with every path met, and its global route is being worked
 on; no top GDS exists yet. Figures come from the runs named in the table
@@ -72,8 +74,9 @@ a reason from a report, a review or a failing test.
   made both channels worse), and one slice read-address register clocked
   76 ps early by a clock gate without a tree. Both fixes are in this
   commit's scripts (an M5 pair where a channel misses a net's straps; a
-  gate of registers on port paths, SRAM inputs included, keeps its tree),
-  and the third route was running when this was written.
+  gate of registers on port paths, SRAM inputs included, keeps its tree).
+  The third route with both routed clean (11,854, 2,653, 2,137, 101, 9,
+  8, 8, 8, 0); its sign-off run had not finished at this landing.
 - Receive partition: its detailed route did not converge (26,372, 16,742
   and 16,972 violations after three passes, against 11,899, 2,497 and
   2,057 in the bank) and was stopped. Its global route after the tree left
