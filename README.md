@@ -23,7 +23,7 @@ detailed route did not converge and was stopped. The top level is placed at 850 
 309.10 um die with every path met, and its global route is being worked
 on; no top GDS exists yet. Figures come from the runs named in the table
 and in `runs/runs.rst` (route-3, scripts of this commit unless a row says
-otherwise). The RTL is frozen from this commit (see below).
+otherwise). The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ parasitics are estimates.
 
 ## RTL freeze
 
-The RTL is frozen from this commit. Its last changes came from the top's
+The RTL is frozen from commit 1bee66d. Its last changes came from the top's
 placement on the wider die: the packer's in-flight mask is a register, so
 that no peer decode stands ahead of the round-robin search (placed WNS
 -100.4 ps before), and the bank buses are merged pairwise at their pin bands
