@@ -43,7 +43,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 # FLOORPLAN
 .PHONY: $(addprefix floorplan-,$(LEVELS))
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
-	$(call restart_after,$*,2_1_floorplan.odb,flow/common/common.mk flow/$*/config.mk flow/$*/pins.tcl flow/common/floorplan.tcl flow/common/fastroute.tcl flow/scan/swap.tcl)
+	$(call restart_after,$*,2_1_floorplan.odb,flow/common/common.mk flow/$*/config.mk flow/$*/pins.tcl flow/common/floorplan.tcl flow/common/fastroute.tcl $(wildcard flow/$*/fastroute.tcl) flow/scan/swap.tcl)
 	$(call restart_after,$*,2_2_floorplan_macro.odb,flow/$*/macros.tcl)
 	$(call restart_after,$*,2_4_floorplan_pdn.odb,$(wildcard flow/$*/pdn.tcl) flow/common/pdn_partition.tcl)
 	$(call orfs,$*) floorplan
@@ -54,7 +54,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
 # placement or its script is newer.
 .PHONY: $(addprefix place-,$(LEVELS))
 $(addprefix place-,$(LEVELS)): place-%: floorplan-%
-	$(call restart_after,$*,3_3_place_gp.odb,flow/scan/stitch.tcl $(wildcard flow/$*/global_place.tcl))
+	$(call restart_after,$*,3_3_place_gp.odb,flow/scan/stitch.tcl $(wildcard flow/$*/global_place.tcl flow/$*/pre_global_place.tcl flow/$*/post_global_place.tcl))
 	$(call restart_after,$*,3_5_place_dp.odb,flow/common/place_repair.tcl $(call named_in_config,$*,legalize))
 	$(call orfs,$*) place
 	@if [ ! build/$*/placed.odb -nt $(call results,$*)/3_place.odb ] \
@@ -72,7 +72,7 @@ floorplan-cce_top: $(addprefix abstract-,$(PARTITIONS))
 # placement and writes it as the placed database.
 .PHONY: $(addprefix global-place-,$(LEVELS))
 $(addprefix global-place-,$(LEVELS)): global-place-%: floorplan-%
-	$(call restart_after,$*,3_3_place_gp.odb,flow/scan/stitch.tcl $(wildcard flow/$*/global_place.tcl))
+	$(call restart_after,$*,3_3_place_gp.odb,flow/scan/stitch.tcl $(wildcard flow/$*/global_place.tcl flow/$*/pre_global_place.tcl flow/$*/post_global_place.tcl))
 	$(call orfs,$*) $(CURDIR)/$(call results,$*)/3_3_place_gp.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_3_place_report \
 	  PLACE_STAGE=3_3_place_gp TRIAL_ROUTE=0
@@ -80,11 +80,15 @@ $(addprefix global-place-,$(LEVELS)): global-place-%: floorplan-%
 
 # PARTITION VIEWS
 # The abstract LEF and a Liberty view a corner, each from a session of its
-# own. ABSTRACT_STAGE picks the database: the routed one once there is one.
-ABSTRACT_STAGE ?= 3_place
+# own, from the routed database. A view of a placement has no clock tree,
+# and one gave the receive partition's clock pin 5,053 ps of insertion, which
+# the top's tree then matched with a chain of delay buffers. ABSTRACT_STAGE
+# can name an earlier database with a tree (4_cts) for a trial of the top.
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_NEEDS = $(if $(filter 6_final 5_route,$(ABSTRACT_STAGE)),final,place)
 VIEW_CORNERS = slow typical fast
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: $(ABSTRACT_NEEDS)-%
 	@if [ ! build/$*/$*.lef -nt $(call results,$*)/$(ABSTRACT_STAGE).odb ] \
 	  || [ flow/common/abstract.tcl -nt build/$*/$*.lef ]; then \
 	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
@@ -97,10 +101,35 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
 	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl flow/common/legalize.tcl)
-	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl flow/common/legalize.tcl $(call named_in_config,$*,congested_route))
+	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl flow/common/legalize.tcl $(call named_in_config,$*,congested_route) $(wildcard flow/$*/pre_global_route.tcl))
 	$(call orfs,$*) finish
 	cp $(call results,$*)/6_final.odb build/$*/final.odb
 	cp $(call results,$*)/6_final.gds build/$*/final.gds
+
+# ECO
+# The top's ECO revision is a script on a copy of the routed base top, in a
+# variant of its own, which the flow's report and GDS steps then finish. Its
+# fabric budget reaches the top's SDC as FABRIC_DELAY. The base top is not
+# built here: its routed database must exist. The share of added and moved
+# cells is counted against the base at the end.
+ECO_HOME = build/cce_top_eco
+ECO_RESULTS = $(ECO_HOME)/results/asap7/cce_top/eco
+orfs_eco = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cce_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_HOME) \
+  FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FABRIC_DELAY=647 $(ORFS_ARGS)
+
+.PHONY: eco-cce_top
+eco-cce_top:
+	@test -e build/cce_top/final.odb || { echo "eco-cce_top: build/cce_top/final.odb, the routed base top, is missing"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	cp build/cce_top/final.odb $(ECO_RESULTS)/eco_base.odb
+	cp build/cce_top/synth.v $(ECO_HOME)/synth.v
+	$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/cce_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(orfs_eco) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_HOME)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_HOME)/final.gds
+	scripts/eco_cells.py build/cce_top/final.odb $(ECO_HOME)/final.odb > $(ECO_HOME)/cells.txt; \
+	  status=$$?; grep -v '^\[INFO' $(ECO_HOME)/cells.txt; exit $$status
 
 # BUMPS
 # The top's supply feed points for the drop analysis, one group a bump,
@@ -118,7 +147,7 @@ $(BUMPS): scripts/bump_sources.py flow/cce_top/pdn.tcl flow/cce_top/config.mk
 .PHONY: signoff
 signoff: bumps
 	$(MAKE) $(addprefix final-,$(PARTITIONS))
-	$(MAKE) final-cce_top ABSTRACT_STAGE=6_final
+	$(MAKE) final-cce_top
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
@@ -154,6 +183,11 @@ checks-flat:
 checks-power:
 	scripts/idle_power.py --self-test --out build/power/self-test
 	scripts/idle_power.py --out build/power/idle
+
+.PHONY: checks-eco
+checks-eco:
+	scripts/eco_cells.py --self-test
+	scripts/eco_cells.py build/cce_top/final.odb build/cce_top_eco/final.odb
 
 # MODELS AND BENCH
 .PHONY: model bench

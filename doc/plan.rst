@@ -285,8 +285,11 @@ of equal depth to every partition. Flops have a synchronous reset or none.
 The clock trees are built by the flow and then reworked before timing
 repair. A clock gate with at most 12 registers drives them itself, without
 a tree of its own, and is sized up to ``ICGx5_ASAP7_75t_R`` for the clock
-slew limit of 60 ps. The gates of input port registers keep their trees,
-since those registers are held near the mean arrival. Each SRAM takes its clock from the tree net ahead of its
+slew limit of 60 ps. The gates of port registers keep their trees, since
+those registers are held near the mean arrival. Port registers include the
+first and last register of every scan chain, which stand on timed paths to
+the scan ports in the functional mode, and registers that launch into an
+SRAM. Each SRAM takes its clock from the tree net ahead of its
 input registers' clock gate, through a buffer beside its clock pin, so it is
 clocked a little before them and its inputs need few hold buffers. Clock
 gates whose registers arrive late on the always-on clock's delay chains are
@@ -365,7 +368,12 @@ Floorplan
   ``u_sram1`` with ``u_sram3``), so the SRAMs that share write data and meet
   in the read select face each other. The pins stand on the band, fabric
   cells on the east edge and received words on the west, status words
-  lowest. The south edge has no pin. The 6,630 um² outside the SRAMs hold
+  lowest. The south edge has no pin. The read pins of both SRAMs of a pair
+  stand at the same heights, one on every M4 track over 12.2 um, so each
+  bit's read select and read data register are set halfway across the
+  channel on the bit's own row, and a 7 um lane beside each SRAM's data
+  pins is kept free of other cells during global placement, for the pins'
+  escapes (``runs/route_4.rst``). The 6,630 um² outside the SRAMs hold
   about 2,900 um² of cells (44%), below the 55% target: at 96.12 um wide
   (a 28 um channel, 51%) the channel mouths, where both pairs' buses turn
   into the band, overflowed after the clock tree, and a taller band did not

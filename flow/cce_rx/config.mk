@@ -26,6 +26,8 @@ export PLACE_SETUP_MARGIN = 20
 export SCAN_CHAIN_CLOCKS = clk ring_clk
 export SCAN_SYNC_FIRST_STAGE = *.meta_reg
 export SCAN_BAND_HEIGHT = 5.4
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cce_rx/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cce_rx/post_global_place.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/congested_route.tcl

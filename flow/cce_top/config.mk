@@ -48,6 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cce_top/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/legalize.tcl
 
 # ROUTING
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/cce_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/congested_route.tcl
 
 # FINISH

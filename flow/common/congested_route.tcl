@@ -24,3 +24,9 @@ if { [info commands ::stock_global_route] == "" } {
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
 source $::env(PROJECT_ROOT)/flow/common/pre_global_route.tcl
+
+# A level's own additions
+set level_hook $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/pre_global_route.tcl
+if { [file exists $level_hook] } {
+  source $level_hook
+}

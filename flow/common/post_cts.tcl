@@ -122,38 +122,53 @@ proc gate_subtree { gate } {
   return [list $buffers $sinks]
 }
 
-# Registers whose data input an input port reaches through logic alone.
-# The clock, ring and scan ports are left out.
+# Registers that an input port reaches through logic alone, at a data or
+# scan input, and registers that reach an output port so. The scan ports
+# count, since the first and last register of every chain stand on a timed
+# path to them in the functional mode; the clock, ring and scan enable
+# ports do not.
 proc port_register_pins { } {
   set seen [dict create]
   set visited [dict create]
+  set pending {}
   foreach port [[ord::get_db_block] getBTerms] {
-    if { [$port getIoType] != "INPUT" || [$port getNet] == "NULL" \
-      || [regexp {^(ring_|scan_|clk$)} [$port getName]] } {
+    if { [$port getNet] == "NULL" || [regexp {^(ring_|scan_en$|clk$)} [$port getName]] } {
       continue
     }
-    set pending [list [$port getNet]]
-    for { set step 0 } { $step < 4096 && [llength $pending] > 0 } { incr step } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if { [dict exists $visited $net] } {
+    lappend pending [list [$port getNet] [$port getIoType]]
+  }
+  for { set step 0 } { $step < 65536 && [llength $pending] > 0 } { incr step } {
+    lassign [lindex $pending 0] net direction
+    set pending [lrange $pending 1 end]
+    if { [dict exists $visited $net,$direction] } {
+      continue
+    }
+    dict set visited $net,$direction 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
         continue
       }
-      dict set visited $net 1
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
+      if { $direction == "INPUT" && [$iterm isInputSignal] } {
         if { [is_register $inst] } {
-          if { [[$iterm getMTerm] getName] == "D" } {
+          if { [[$iterm getMTerm] getName] in {D SI} } {
             dict set seen "[$inst getName]/CLK" 1
           }
-        } elseif { ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] } {
-          foreach output [$inst getITerms] {
-            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-              lappend pending [$output getNet]
-            }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if { [$next isOutputSignal] && [$next getNet] != "NULL" } {
+            lappend pending [list [$next getNet] INPUT]
+          }
+        }
+      } elseif { $direction == "OUTPUT" && [$iterm isOutputSignal] } {
+        if { [is_register $inst] } {
+          dict set seen "[$inst getName]/CLK" 1
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if { [$next isInputSignal] && [$next getNet] != "NULL" } {
+            lappend pending [list [$next getNet] OUTPUT]
           }
         }
       }
@@ -163,9 +178,9 @@ proc port_register_pins { } {
 }
 
 # A gate of registers on port paths keeps its subtree, because sign-off
-# holds those registers near the mean arrival, and it counts a register
-# that launches into an SRAM among them: a bank's slice read address
-# register came 81 ps early without its subtree, against a limit of 59. A
+# holds those registers near the mean arrival. Registers that launch into
+# an SRAM keep theirs too. A bank's slice read address register, the first
+# of a scan chain, came 79 ps early without its subtree, against 59. A
 # gate that drives its registers itself is the kit's strongest plain ICG,
 # since an ICGx1 with 12 registers gave them a clock slew of 159 ps at the
 # typical corner, against 60.

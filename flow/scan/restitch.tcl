@@ -213,29 +213,50 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 # PORT BUFFERS
-# A chain that met its scan_out port without a buffer now ends on a flop
-# whose output also feeds logic, so the port gets a buffer of its own.
-set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set net [$scan_out getNet]
-  set driver [scan_driver $net]
-  if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    continue
+# A chain that met its scan port without a buffer now starts or ends on a
+# flop, whose output also feeds logic at the end, so the port gets a buffer
+# of its own. The scan_in buffer also carries the port's hold path, which
+# missed by 4 ps at the fast corner straight into a flop.
+proc buffer_port { port name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set port_net [$port getNet]
+  set inner_net [odb::dbNet_create $block "${name}_chain"]
+
+  # The port keeps its net, which carries the port's name in the netlist.
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
   }
-  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
-  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  $scan_out disconnect
-  $scan_out connect $port_net
-  set box [[lindex [$scan_out getBPins] 0] getBBox]
+  if { [$port getIoType] == "INPUT" } {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth]) }]
-  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight]) }]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 976 "scan_out\[$chain\] buffered."
+  utl::info FLW 976 "[$port getName] buffered."
+}
+
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set driver [scan_driver [$scan_out getNet]]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    buffer_port $scan_out "scan_out_$chain"
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set loads [scan_loads [$scan_in getNet]]
+  if { [llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    buffer_port $scan_in "scan_in_$chain"
+  }
 }
 
 # Buffers that served only a scan input before are left driving nothing.
