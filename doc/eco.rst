@@ -1,0 +1,93 @@
+Top-level ECO
+=============
+
+The ECO revision of ``cce_top`` tightens the fabric's input and output
+delays (``ftx_*``, ``frx_*``, functional mode) from 530 to 647 ps and moves
+the received status words (``esq_valid``, ``esq_ready``,
+``esq_entry[77:0]``) from the west edge to the south edge, with no added
+cycle. The RTL, the scripts and the SDC of the base revision stay as they
+are, so that ``make final-cce_top`` still rebuilds the base, and the ECO is
+a script on the routed base database. The clock tree is frozen, at most 2%
+of the top's own cells are added or moved, and the partitions take nothing:
+their layouts and pins are those of the base.
+
+Constraints
+-----------
+
+The top's SDC already takes the fabric budget from ``FABRIC_DELAY`` (see
+the constraints note, section "Top-level budgets"), so the ECO needs no
+patch: its flow run and its ``func`` mode set ``FABRIC_DELAY=647``, and the
+SDC and its exceptions, each with its reason, are those of the base. The
+status ports keep their 470 ps budget.
+
+The script
+----------
+
+``make eco-cce_top`` copies ``build/cce_top/final.odb`` into the variant
+``eco`` under ``build/cce_top_eco`` and runs ``flow/cce_top/eco.tcl`` there.
+The procedures of the round are in ``flow/common/eco.tcl``.
+
+1. Fill is removed and the incremental global route opened. The status
+   pins go on M5 along the south edge below the 12 um channel between
+   ``u_bank3`` and ``u_rx``, whose west edge holds the partition's own
+   ``esq_*`` pins. The channel's edges and its M5 straps are found in the
+   database, and the pins take the widest pitch that fits (0.144 um on the
+   placed top). They are ordered by the height of the partition pins, from
+   east to west, so that the wires turn down the channel without crossing.
+2. Each status port met ``u_rx`` through its port buffer at the west pin
+   and repeaters across the lower banks, one in the spine on the placed
+   top. The repeaters are removed, each partition pin joins its port
+   buffer's inner net, and the 80 port buffers move beside the new pins. With every other cell LOCKED, the placer
+   legalizes them, and the first incremental route closes.
+3. A second incremental route is opened and parasitics are estimated from
+   the global routes. The resizer works behind dont_touch on all else:
+   slew and load on the status route alone, setup on the cells between the
+   fabric ports and their first register or partition pin, and hold
+   wherever it fails, with only the clock nets held, since hold buffers
+   stand before register and clock gate inputs. No buffer is removed, no
+   register is resized, and no clock net or clock cell is touched.
+4. The new and resized cells are legalized with all others LOCKED and
+   PLACED again after it. ``scripts/eco_cells.py`` counts the placed ECO
+   against the base before the long route and stops the run if it fails.
+5. The wires of every net whose pins changed or moved, or that has a new,
+   moved or resized cell, are destroyed. Global and detailed routes follow.
+   An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
+   without access point) on a net that it was not given; the wires of the
+   nets named are then destroyed too and the route run again, at most three
+   times. Fill and the supply connections follow, and the result is written
+   as the variant's ``6_1_fill.odb``.
+6. The flow's own steps finish it (``do-6_report do-gds``), and the target
+   copies ``final.odb``, ``final.gds`` and the base's synthesis netlist,
+   which the ECO shares, into ``build/cce_top_eco``.
+
+Cell count
+----------
+
+``scripts/eco_cells.py BASE ECO`` matches cells by name. Own cells are the
+standard cells with a function: fill, decap and taps are left out, so new
+fill does not count. It reports the cells added, moved, resized and
+removed, and fails when the added and moved cells exceed 2% of the base's
+own cells, when a clock cell (a cell on a clock net, a register, latch or
+clock gate) is added, removed, resized or moved, or when a partition or
+macro changed. The target writes its count to ``build/cce_top_eco/cells.txt``.
+``make checks-eco`` runs its self-test on the cases made by
+``tests/cases/eco_cases.py`` (a base of 254 own cells, one ECO within the
+share and three that break one rule each) and then counts the built ECO.
+
+Sign-off
+--------
+
+``signoff/cce_top_eco.toml`` has the base's includes, limits, macros,
+crossings and scan settings, the ECO's files, ``FABRIC_DELAY=647`` in the
+``func`` mode, and 647 ps port targets for ``ftx_*`` and ``frx_*``. Sign-off
+holds each port to the locked entry, which comes first, so its ``sdc`` check
+takes 530 ps as the bar: an early run on a placed ECO passed with
+``FABRIC_DELAY=600`` and failed with 500, against 0.53 ns. The 647 ps reach
+the timing checks through the mode's variable.
+
+Its ``[frozen]`` table starts from the base's ``build/cce_top/final.odb``.
+It keeps the ports, the logic, the clock tree, the outline, the pins with
+their edges and order, and the supply layers above M7 (V7 to M9). The
+exceptions are ``esq_*`` and ``icm_valid``, the first west pin after the
+status words, which now follows the corner. Placement is not kept, since
+the ECO removes and moves cells by design; the cell count covers it.

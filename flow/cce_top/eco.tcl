@@ -1,0 +1,365 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/common/floorplan.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+
+# BASE DATABASE
+# The routed base top, copied into this variant's results as eco_base.odb.
+# The fabric ports are timed at the ECO's budget, which the SDC takes from
+# FABRIC_DELAY.
+if { ![info exists ::env(FABRIC_DELAY)] } {
+  utl::error FLW 980 "The ECO needs FABRIC_DELAY, its fabric port budget."
+}
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_base.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source_step_tcl PRE GLOBAL_ROUTE
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set cell_record [eco_record_cells]
+set net_record [eco_record_nets]
+
+# CELL KINDS
+proc is_buffer { inst } {
+  set master [$inst getMaster]
+  return [expr { [regexp {^(BUF|HB)} [$master getName]] && [$master findMTerm A] != "NULL" \
+    && [$master findMTerm Y] != "NULL" }]
+}
+
+# Registers, latches and the clock tree's cells. None of them changes here.
+proc is_clock_cell { inst } {
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]] } {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# FIRST ROUND
+# The status pins move, their old route goes and their port buffers follow
+# them. Global routes of the changed nets then give the repair below its
+# parasitics: the estimator refuses odb edits made after its estimate.
+remove_fillers
+global_route -start_incremental
+
+# STATUS PINS
+# The received status words leave the south edge below the channel between
+# the receive partition and the bank west of it, the edge nearest to the
+# partition's own esq_* pins. They stand on M5 at the widest pitch that fits
+# the channel, off its supply straps, and in the order of the partition's
+# pins from the bottom up, taken from east to west, so that their wires turn
+# down the channel without crossing.
+set rx [lindex [macros_of cce_rx] 0]
+set rx_box [$rx getBBox]
+set status_ports [ports_matching {esq_valid esq_ready esq_entry*}]
+
+set channel_west [$die xMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] && $inst != $rx && [$box xMax] <= [$rx_box xMin] \
+    && [$box yMin] < [$rx_box yMax] && [$box yMax] > [$rx_box yMin] } {
+    set channel_west [expr { max($channel_west, [$box xMax]) }]
+  }
+}
+set channel_east [$rx_box xMin]
+set clearance [dbu 0.1]
+
+set straps {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == "M5" && [$box yMin] < [$rx_box yMin] \
+        && [$box xMax] >= $channel_west && [$box xMin] <= $channel_east } {
+        lappend straps [list [expr { [$box xMin] - [dbu 0.048] }] [expr { [$box xMax] + [dbu 0.048] }]]
+      }
+    }
+  }
+}
+
+proc south_slots { west east pitch straps } {
+  set track [dbu 0.048]
+  set offset [dbu 0.012]
+  set x [expr { (($west - $offset + $track - 1) / $track) * $track + $offset }]
+  set slots {}
+  for { } { $x <= $east } { incr x $pitch } {
+    set free 1
+    foreach strap $straps {
+      lassign $strap low high
+      if { $x >= $low && $x <= $high } {
+        set free 0
+      }
+    }
+    if { $free } {
+      lappend slots $x
+    }
+  }
+  return $slots
+}
+
+set slots {}
+foreach pitch {0.192 0.144 0.096} {
+  set slots [south_slots [expr { $channel_west + $clearance }] [expr { $channel_east - $clearance }] \
+    [dbu $pitch] $straps]
+  if { [llength $slots] >= [llength $status_ports] } {
+    break
+  }
+}
+if { [llength $slots] < [llength $status_ports] } {
+  utl::error FLW 981 "The channel south of [$rx getName] holds [llength $slots] of\
+    [llength $status_ports] status pins."
+}
+set first [expr { ([llength $slots] - [llength $status_ports]) / 2 }]
+set slots [lreverse [lrange $slots $first [expr { $first + [llength $status_ports] - 1 }]]]
+
+set by_height {}
+foreach name $status_ports {
+  set pin [$rx findITerm $name]
+  if { $pin == "NULL" } {
+    utl::error FLW 982 "[$rx getName] has no pin $name."
+  }
+  lappend by_height [list $name [[$pin getBBox] yMin]]
+}
+set pin_x [dict create]
+foreach entry [lsort -integer -index 1 $by_height] x $slots {
+  set name [lindex $entry 0]
+  place_pin -pin_name $name -layer M5 -location [list [microns $x] [expr { [microns [$die yMin]] + 0.048 }]] \
+    -pin_size {0.024 0.096} -force_to_die_boundary
+  dict set pin_x $name $x
+}
+foreach name $status_ports {
+  if { [[[$block findBTerm $name] getBBox] yMin] != [$die yMin] } {
+    utl::error FLW 983 "$name is not on the south edge."
+  }
+}
+utl::info FLW 984 "[llength $status_ports] status pins on the south edge from\
+  [format %.3f [microns [lindex $slots end]]] to [format %.3f [microns [lindex $slots 0]]] um."
+
+# OLD ROUTE
+# Each status port met its partition pin through a chain of top buffers: the
+# port buffer beside the west pin and repeaters across the lower banks. The
+# repeaters go, the partition pin joins the port buffer's inner net, and the
+# port buffer moves to the south pin. The chain must hold buffers alone, each
+# net joining one cell to the next.
+proc status_chain { port rx } {
+  set chain {}
+  set net [$port getNet]
+  set from NULL
+  for { set step 0 } { $step < 16 } { incr step } {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if { $iterm != $from } {
+        lappend next $iterm
+      }
+    }
+    set ports [llength [$net getBTerms]]
+    if { [llength $next] != 1 || $ports != ($step == 0 ? 1 : 0) } {
+      utl::error FLW 985 "[$port getName]: net [$net getName] joins more than one cell to the next."
+    }
+    set iterm [lindex $next 0]
+    set inst [$iterm getInst]
+    if { $inst == $rx } {
+      if { [[$iterm getMTerm] getName] != [$port getName] } {
+        utl::error FLW 986 "[$port getName] reaches [$rx getName] at [[$iterm getMTerm] getName]."
+      }
+      return [list $chain $iterm]
+    }
+    if { ![is_buffer $inst] } {
+      utl::error FLW 987 "[$port getName] passes [$inst getName], which is no buffer."
+    }
+    lappend chain $inst
+    set from [$inst findITerm [expr { [[$iterm getMTerm] getName] == "A" ? "Y" : "A" }]]
+    set net [$from getNet]
+  }
+  utl::error FLW 988 "[$port getName] does not reach [$rx getName]."
+}
+
+set lowest_row_orient R0
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMin] == [$core yMin] } {
+    set lowest_row_orient [$row getOrient]
+  }
+}
+set removed 0
+set port_buffers {}
+foreach name $status_ports {
+  set port [$block findBTerm $name]
+  lassign [status_chain $port $rx] chain rx_pin
+  if { [llength $chain] == 0 } {
+    utl::error FLW 989 "$name has no port buffer."
+  }
+  set port_buffer [lindex $chain 0]
+  set inner [[$port_buffer findITerm [expr { [$port getIoType] == "OUTPUT" ? "A" : "Y" }]] getNet]
+  set old_nets {}
+  foreach repeater [lrange $chain 1 end] {
+    foreach iterm [$repeater getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && $net != $inner && ![$net isSpecial] } {
+        lappend old_nets $net
+      }
+    }
+  }
+  lappend old_nets [$rx_pin getNet]
+  $rx_pin disconnect
+  foreach repeater [lrange $chain 1 end] {
+    odb::dbInst_destroy $repeater
+    incr removed
+  }
+  foreach net [lsort -unique $old_nets] {
+    if { $net != $inner && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+  $rx_pin connect $inner
+
+  set width [[$port_buffer getMaster] getWidth]
+  $port_buffer setOrient $lowest_row_orient
+  $port_buffer setLocation [expr { [dict get $pin_x $name] - $width / 2 }] [$core yMin]
+  lappend port_buffers $port_buffer
+}
+utl::info FLW 990 "$removed repeaters of the west route removed, [llength $port_buffers] port buffers\
+  moved to the south pins."
+
+eco_legalize $cell_record
+global_route -end_incremental
+
+# SECOND ROUND
+# The base's guides and the first round's routes give every net's
+# parasitics, and the resizer estimates the nets that it changes from their
+# new global routes. The SDC is read once they are known, so that the
+# reference register for the port budgets is taken from the routed tree.
+global_route -start_incremental
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+proc report_ports { title patterns } {
+  utl::report $title
+  report_checks -path_delay min_max -from [get_ports $patterns -filter "direction == input"] \
+    -format end -group_path_count 1
+  report_checks -path_delay min_max -to [get_ports $patterns -filter "direction == output"] \
+    -format end -group_path_count 1
+}
+report_ports "Fabric ports at $::env(FABRIC_DELAY) ps, before repair" {ftx_* frx_*}
+report_ports "Status ports on the south edge, before repair" {esq_*}
+
+# FABRIC PATHS
+# The cells between the fabric ports and the first register or partition pin,
+# which the tighter budget asks more of.
+proc port_cone { patterns } {
+  set cells [dict create]
+  set pending {}
+  foreach name [ports_matching $patterns] {
+    set port [[ord::get_db_block] findBTerm $name]
+    lappend pending [list [$port getNet] [$port getIoType]]
+  }
+  set visited [dict create]
+  for { set step 0 } { $step < 65536 && [llength $pending] > 0 } { incr step } {
+    lassign [lindex $pending 0] net direction
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [dict exists $visited $net] } {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] || [is_clock_cell $inst] } {
+        continue
+      }
+      if { $direction == "INPUT" && [$iterm isInputSignal] } {
+        set further [$inst getITerms]
+        set side isOutputSignal
+      } elseif { $direction == "OUTPUT" && [$iterm isOutputSignal] } {
+        set further [$inst getITerms]
+        set side isInputSignal
+      } else {
+        continue
+      }
+      dict set cells $inst 1
+      foreach next $further {
+        if { [$next $side] && [$next getNet] != "NULL" } {
+          lappend pending [list [$next getNet] $direction]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# REPAIR
+# Slew and load are repaired on the status ports' new route alone, and setup
+# on the fabric paths and that route, with all else dont_touch. Hold is
+# repaired wherever it fails, which the shorter status route can make it do,
+# with only the clock nets held: hold repair inserts buffers alone, and it
+# stops (RSZ-3009) when the pin it must buffer, a clock gate's enable say,
+# is on a dont_touch cell. No register or clock cell is resized, and no
+# buffer is removed, so that no base cell goes beyond the repeaters above.
+proc signal_nets { cells } {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK" } {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc clock_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] == "CLOCK" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set held [eco_hold_outside $port_buffers [signal_nets $port_buffers]]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+eco_release $held
+
+set scope_cells [lsort -unique [concat [port_cone {ftx_* frx_*}] $port_buffers]]
+set held [eco_hold_outside $scope_cells [signal_nets $scope_cells]]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -verbose
+eco_release $held
+
+set held [eco_hold [clock_nets]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_release $held
+
+# LEGALIZATION
+eco_legalize $cell_record
+report_ports "Fabric ports at $::env(FABRIC_DELAY) ps, after repair" {ftx_* frx_*}
+report_ports "Status ports on the south edge, after repair" {esq_*}
+
+# CELL COUNT
+# The share of added and moved cells and the frozen clock tree are checked
+# here, before the long route, by the same script that checks the result.
+write_db $::env(RESULTS_DIR)/eco_placed.odb
+if { [catch { exec $::env(PROJECT_ROOT)/scripts/eco_cells.py $::env(RESULTS_DIR)/eco_base.odb \
+  $::env(RESULTS_DIR)/eco_placed.odb 2>@1 } count] } {
+  utl::report $count
+  utl::error FLW 991 "The placed ECO fails its cell count."
+}
+utl::report $count
+
+# ROUTING
+eco_unroute [eco_nets_to_route $cell_record $net_record]
+eco_route
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,202 @@
+# CELL RECORD
+# Master, place and orientation of every standard cell with a function, as
+# the ECO found them. Fill and decap are placed again at the end, and taps
+# never move, so neither is recorded.
+proc eco_is_own_cell { inst } {
+  set master [$inst getMaster]
+  return [expr { ![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} }]
+}
+
+proc eco_cell_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_record_cells { } {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [eco_is_own_cell $inst] } {
+      dict set record [$inst getName] [eco_cell_state $inst]
+    }
+  }
+  return $record
+}
+
+proc eco_is_unchanged { record inst } {
+  set name [$inst getName]
+  return [expr { [dict exists $record $name] && [dict get $record $name] == [eco_cell_state $inst] }]
+}
+
+proc eco_changed_cells { record } {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [eco_is_own_cell $inst] && ![eco_is_unchanged $record $inst] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# NET RECORD
+# Each signal net's cell pins, and the shape of its port pin.
+proc eco_net_terminals { net } {
+  set terminals {}
+  foreach iterm [$net getITerms] {
+    lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend terminals "[$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  return [lsort $terminals]
+}
+
+proc eco_record_nets { } {
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      dict set record [$net getName] [eco_net_terminals $net]
+    }
+  }
+  return $record
+}
+
+# REPAIR IN A SCOPE
+# The resizer takes no list of endpoints, so what it must leave alone is
+# dont_touch while it repairs, and free again after it. What was dont_touch
+# before stays so. Partitions and macros stay free: the resizer has no other
+# size for them, and its hold repair stops (RSZ-3009) when every load pin it
+# would buffer is on a dont_touch cell.
+proc eco_hold { objects } {
+  set held {}
+  foreach object $objects {
+    if { ![$object isDoNotTouch] } {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  return $held
+}
+
+proc eco_hold_outside { cells nets } {
+  set inside [dict create]
+  foreach object [concat $cells $nets] {
+    dict set inside $object 1
+  }
+  set outside {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $inside $inst] && ![[$inst getMaster] isBlock] } {
+      lappend outside $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if { ![dict exists $inside $net] } {
+      lappend outside $net
+    }
+  }
+  utl::info FLW 970 "Repair is open to [llength $cells] cells and [llength $nets] nets."
+  return [eco_hold $outside]
+}
+
+proc eco_release { held } {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# LEGALIZATION
+# Cells that are as they were stand LOCKED while the placer legalizes, so
+# that only new, moved and resized cells move, and are PLACED again after it.
+proc eco_legalize { record } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [eco_is_own_cell $inst] \
+      && [eco_is_unchanged $record $inst] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 971 "Legalized with [llength $held] cells held in place."
+}
+
+# ROUTES TO REDO
+# A net is routed again when its pins changed or its port pin moved, and
+# when one of its cells was added, moved or resized.
+proc eco_nets_to_route { cell_record net_record } {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $net_record $name] || [dict get $net_record $name] != [eco_net_terminals $net] } {
+      dict set nets $net 1
+    }
+  }
+  foreach inst [eco_changed_cells $cell_record] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc eco_unroute { nets } {
+  set unrouted 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  utl::info FLW 972 "[llength $nets] nets to route again, $unrouted of them had wires."
+}
+
+# ROUTING AND FILL
+# An ECO's detailed route on a routed block can stop with DRT-1231, a pin
+# without access point, on a net that it was not given: on the bank, a scan
+# enable pin 24 um from the nearest changed cell, seven minutes in. The
+# wires of the nets named are then destroyed too and the route run again.
+proc eco_detailed_route { } {
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set nets {}
+    foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if { [llength $nets] == 0 } {
+      error $message
+    }
+    utl::warn FLW 974 "Detailed route attempt $attempt stopped at [llength $nets] pins without access."
+    eco_unroute [lsort -unique $nets]
+  }
+  utl::error FLW 975 "The ECO's detailed route stopped three times."
+}
+
+proc eco_route { } {
+  global_route -end_incremental
+  eco_detailed_route
+  if { ![design_is_routed] } {
+    utl::error FLW 973 "The ECO leaves nets unrouted."
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
