@@ -259,3 +259,53 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - 2,380 placed
      - ``route_3.rst``
+   * - route-4
+     - ``cce_bank``
+     - clock tree to GDS and sign-off (fourth route: port registers on scan paths, scan_in buffers)
+     - +45.0 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0 (44.1%)
+     - 0 (router and deck)
+     - 3,125
+     - ``route_4.rst``
+   * - route-4
+     - ``cce_bank``
+     - clock tree to GDS and sign-off (fifth route: scan ports keep their nets), SIGNOFF PASS
+     - +45.0 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0 (44.1%)
+     - 0 after 8 passes; deck 0
+     - 3,125
+     - ``route_4.rst``
+   * - route-4
+     - ``cce_rx``
+     - read select columns, clock tree, global route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 1,615 (53.7%)
+     - not run
+     - not judged
+     - ``route_4.rst``
+   * - route-4
+     - ``cce_rx``
+     - columns and escape lanes, clock tree to GDS (route limited to four passes)
+     - not judged
+     - not judged
+     - not judged
+     - 49 (49.7%)
+     - 22,654, 13,734, 13,021, 7,692 after four passes
+     - not judged
+     - ``route_4.rst``
+   * - route-4
+     - ``cce_top``
+     - clock tree and global route on views of routed and tree partitions
+     - -424 (flow-only ``scan_en`` bound)
+     - not judged
+     - -17.9 after 332 hold buffers
+     - 64 (east edge)
+     - not run
+     - not judged
+     - ``route_4.rst``

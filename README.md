@@ -13,17 +13,15 @@ top level (`cce_top`), with 28 SRAM macros.
 
 ![Top level placed on the 309.10 x 257.04 um die (route-3 scratch build): four banks around the spine, packer upper right, receive partition lower right](runs/cce_top_placed.png)
 
-**Status: not signed off.** The bank partition is routed with no DRC
-violation and passes 25 of the sign-off command's checks; it still fails
-static IR drop and one port register's clock skew, and its third route, with
-the fixes for both in this commit's scripts, ended with no DRC violation
-(9 passes, 72 minutes) just before this landing, without a sign-off run
-yet. The receive partition's
-detailed route did not converge and was stopped. The top level is placed at 850 MHz on the
-309.10 um die with every path met, and its global route is being worked
-on; no top GDS exists yet. Figures come from the runs named in the table
-and in `runs/runs.rst` (route-3, scripts of this commit unless a row says
-otherwise). The RTL is frozen (see below).
+**Status: not signed off.** The bank partition is signed off: its fifth
+route (route-4) gives SIGNOFF PASS with 27 checks passed. The receive
+partition's detailed route does not converge in its SRAM channels (7,692
+violations after four passes), so its first GDS carries those violations.
+The top level routes globally on the partitions' views with 64 overflow
+at its east edge and has no GDS yet, so no top sign-off run exists.
+Figures come from the runs named in the table and in `runs/runs.rst` and
+`runs/route_4.rst` (scripts of this commit unless a row says otherwise).
+The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -40,20 +38,21 @@ otherwise). The RTL is frozen (see below).
 | Bank cells (synthesis) | about 20,000 | 19,040 | route-3 |
 | Receive cells (synthesis) | about 18,500 | 14,768 | route-3 |
 | Top's own cells (synthesis) | about 15,500 | 13,408 | route-3 |
-| Bank utilization | 53% | 53.2% routed | route-3, `scripts/check_floorplan.py --final` |
+| Bank utilization | 53% | 53.3% routed | route-4, `scripts/check_floorplan.py --final` |
 | Receive utilization | 55% | about 44% (placement at 104.76 um wide); listed in `signoff/pending` | route-2 |
-| Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-3 |
-| Bank setup and hold, every mode and corner | not negative | setup +18.7 ps, hold +7.7 ps | route-3 sign-off |
-| Bank static IR drop | 0.5% | VSS 1.81%, VDD 1.83% (SRAM channel top rows) | route-3 sign-off |
-| Bank port skew | 5% of the period (58.8 ps) | 76.0 ps, one register of 394 | route-3 sign-off |
-| Bank scan shift | every chain | 2 chains, 3,797 flops | `scripts/scan_shift.py`, route-3 |
+| Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
+| Receive route | no DRC violation | 22,654, 13,734, 13,021, 7,692 after four passes, not converging | route-4 |
+| Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-4 sign-off |
+| Bank static IR drop | 0.5% | VSS 0.19%, VDD 0.16% | route-4 sign-off |
+| Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
+| Bank scan shift | every chain | 2 chains, 3,797 flops | `scripts/scan_shift.py`, route-4 |
 | Top setup WNS, SS, func, placed | within about 59 ps | 0.0 ps (worst clk endpoint +33.9 ps) | route-3 scratch |
-| Global route overflow after the tree | none | bank 0 (43.9% usage), receive 67 (46.4%), top about 1,000 with the former bus merge (scratch) | route-3 |
+| Global route overflow after the tree | none | bank 0 (44.1% usage), receive 49 (49.7%), top 64 (east edge) | route-4 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3% routed; receive 18.4% placed | route-3, trial-4 |
+| SLVT share | at most 35% | bank 6.3% routed; receive 18.4% placed | route-4, trial-4 |
 | Idle standard-cell power | at most 15% of full load | 6.6% (estimate on trial-4 placements); every root gate closed and every SRAM disabled in the idle window | `scripts/idle_power.py --placement-estimate` |
-| Sign-off, every level | SIGNOFF PASS | bank: FAIL (ir, clocks); receive and top not run (no GDS) | route-3 |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (27 checks); receive: see below; top not run (no GDS) | route-4 |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
@@ -69,32 +68,37 @@ a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Bank partition: the static drop in the SRAM channels' top rows (the west
-  channel had no VSS strap over its rows, and a first fix with M3 straps
-  made both channels worse), and one slice read-address register clocked
-  76 ps early by a clock gate without a tree. Both fixes are in this
-  commit's scripts (an M5 pair where a channel misses a net's straps; a
-  gate of registers on port paths, SRAM inputs included, keeps its tree).
-  The third route with both routed clean (11,854, 2,653, 2,137, 101, 9,
-  8, 8, 8, 0); its sign-off run had not finished at this landing.
-- Receive partition: its detailed route did not converge (26,372, 16,742
-  and 16,972 violations after three passes, against 11,899, 2,497 and
-  2,057 in the bank) and was stopped. Its global route after the tree left
-  67 overflow at the mouth of the upper SRAM pair, where the
-  sequence-check table fills the channel between the SRAMs' 256-bit pin
-  edges; a scratch run of two passes put 10,150 of its 16,742 violations
-  in the channel's middle (x 40 to 70 um, y 70 to 100 um), not at the pin
-  edges. No GDS or sign-off run exists for it yet. Its utilization stays
-  about 44% against 55%, because only the wider SRAM channel routes
-  globally (`signoff/pending`, review finding F7).
-- Top: the global route of the placement on the 309.10 um die overflowed
-  about 1,000 cells in the spine, where the four banks' buses met one merge
-  at the upper pin band. The buses are now merged pairwise at both pin
-  bands; the top's route, GDS and sign-off follow the partitions' routed
-  views.
+- Receive partition: its detailed route does not converge. Both SRAMs of
+  a pair put a data pin on every M4 track of the same spans (pitch 0.048
+  um, six times the bank SRAMs' density), and the channel between them
+  also holds the sequence-check table. Holding each read bit's select and
+  register halfway across the channel, with 7 um escape lanes kept free
+  beside the pins in global placement, took the global route from 67 to
+  49 overflow and the second pass from 16,742 to 13,734 violations, but
+  the route still ended at 13,021 after three passes and 7,692 after four
+  (`runs/route_4.rst`). Its first GDS, from a detailed route limited to
+  four passes on the command line, carries those violations. Its utilization stays about 44% against 55%
+  (`signoff/pending`, review finding F7).
+- Top: the global route on views of the fourth bank route and of the
+  receive partition's clock tree ends with 64 overflow at the east edge,
+  where the fabric receive nets run from the die's pins to hold buffers in
+  the east channel and back to the receive partition's pins 1 um away. The
+  repair after that route ran past 80 minutes and the session ended
+  before the top's detailed route; there is no top GDS, so no top sign-off
+  run, flat timing, idle power figure or reset check on final netlists.
+  Hold at the receive partition's fabric inputs, taken from the top's
+  mean arrival, is the cause to work on.
+- The ECO revision (`make eco-cce_top`, `signoff/cce_top_eco.toml`,
+  `doc/eco.rst`) is scripted and was tried on the top's tree database (80
+  status pins to the south edge, 0.69% of the top's cells added or moved);
+  it waits for the routed base top. In that trial the sign-off command's
+  `sdc` check held the fabric ports to the locked 530 ps even with the
+  ECO configuration's 647 ps entry; the 647 ps reaches the timing through
+  `FABRIC_DELAY` in the `func` mode.
 - The flow's own timing mode bounds `scan_en` to the ring clock's registers
   by the clock-crossing limit of one core period, which sign-off's modes do
-  not see; its repair reports about -220 ps there to no effect.
+  not see; its repair reports about -220 ps there in the partitions and
+  -424 ps at the top, to no effect.
 - The root clock gates' enables include busy flags without a reset, so a
   four-state gate simulation from power-up keeps them unknown; the idle
   power check starts its flops at zero. The four-state reset check on the
@@ -103,9 +107,6 @@ a reason from a report, a review or a failing test.
   flag read twice inverted or a value that no user reads, which no port
   shows (`doc/verification.rst`). The idle power check holds those gates
   closed and those enables low in the idle window on the gate netlists.
-- Flat timing, the idle power figure and the reset check on final netlists
-  wait for the top's GDS.
-- The ECO revision (`signoff/cce_top_eco.toml`) is not started.
 
 ## Building
 
@@ -121,6 +122,9 @@ Debian's `rumur`.
 | `make model` | the two Murphi models and their deliberate-fault runs |
 | `make place-cce_bank`, `make place-cce_rx` | a partition through placement and a trial global route |
 | `make final-cce_bank`, `make final-cce_rx` | a partition through its clock tree, route and GDS |
+| `make abstract-cce_bank`, `make abstract-cce_rx` | a partition's LEF and its Liberty view a corner, from its routed database |
+| `make final-cce_top` | the top on the partitions' views through its clock tree, route and GDS |
+| `make eco-cce_top` | the ECO revision, a script on the routed base top (`doc/eco.rst`) |
 | `make signoff` | every level from a clean checkout, `signoff run` on each, then `make checks` |
 | `make checks` | the own checks on the final databases: floorplan, scan shift, four-state reset, flat timing, idle power and gating |
 | `make bumps` | the top's bump feed points for sign-off's drop analysis (`signoff/cce_top.bumps.toml`, generated) |
@@ -137,6 +141,7 @@ CI runs `.ci/run`, which installs what is missing and runs `make ci`.
 - `doc/constraints.rst`: clocks, modes, port budgets and exceptions.
 - `doc/verification.rst`: the bench runs, the layout and gate-level checks,
   flat timing and idle power.
+- `doc/eco.rst`: the top-level ECO revision and how it is built and counted.
 - `doc/models.rst`: the Murphi models and what they found.
 - `doc/design_review.rst`: the review findings and their tests.
 - `runs/`: the table of runs and a record of each run that decided something.
