@@ -188,3 +188,25 @@ route was run again from the same global route with the router's end
 iteration set to 3 on the command line (``DETAILED_ROUTE_END_ITERATION=3``,
 four passes), and the flow finished it with the violations left. The
 committed flow leaves the router's own limit.
+
+The route ended at 7,692 violations after the fourth pass. The first
+sign-off run of the receive partition passed 20 checks, the static drop
+among them (0.18%), and failed seven:
+
+.. code-block:: none
+
+   FAIL  routing      4 of 27 items passed   (7,580 router violations)
+   FAIL  drc          3 of 12 items passed   (634 markers, M4 spacing and bends)
+   FAIL  lvs          6 of 7 items passed    (185 shorts)
+   FAIL  structure    scan_in[0], scan_in[1] on two drivers
+   FAIL  slack        setup -74.7 ps, core_reset to u_clock_gate.u_icg/ENA
+   FAIL  clocks       slew 758 ps at u_seq_check.expected[1106]_reg/CLK
+   FAIL  electrical   slew over the limit on 60 pins
+
+Routing, the deck and LVS follow from the unfinished route. The structure
+miss is the first ``scan_in`` buffer, whose tree stage ran before its fix.
+The clock slew sits on the sequence-check table's registers, whose small
+gates drive them without a tree, on the far side of the congested channel;
+the setup miss is the root gate's enable, and both are to be read again on
+a converged route. Its scan shift (``scripts/scan_shift.py``) passes through
+both chains (4,057 flops), and it is 46.9% utilized with 17.7% SLVT cells.

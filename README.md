@@ -16,7 +16,9 @@ top level (`cce_top`), with 28 SRAM macros.
 **Status: not signed off.** The bank partition is signed off: its fifth
 route (route-4) gives SIGNOFF PASS with 27 checks passed. The receive
 partition's detailed route does not converge in its SRAM channels (7,692
-violations after four passes), so its first GDS carries those violations.
+violations after four passes), so its first GDS carries those violations,
+and its first sign-off run passes 20 checks and fails seven, each listed in
+`signoff/pending`.
 The top level routes globally on the partitions' views with 64 overflow
 at its east edge and has no GDS yet, so no top sign-off run exists.
 Figures come from the runs named in the table and in `runs/runs.rst` and
@@ -39,20 +41,20 @@ The RTL is frozen (see below).
 | Receive cells (synthesis) | about 18,500 | 14,768 | route-3 |
 | Top's own cells (synthesis) | about 15,500 | 13,408 | route-3 |
 | Bank utilization | 53% | 53.3% routed | route-4, `scripts/check_floorplan.py --final` |
-| Receive utilization | 55% | about 44% (placement at 104.76 um wide); listed in `signoff/pending` | route-2 |
+| Receive utilization | 55% | 46.9% routed (104.76 um wide); listed in `signoff/pending` | route-4, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
 | Receive route | no DRC violation | 22,654, 13,734, 13,021, 7,692 after four passes, not converging | route-4 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-4 sign-off |
-| Bank static IR drop | 0.5% | VSS 0.19%, VDD 0.16% | route-4 sign-off |
+| Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.18% | route-4 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
-| Bank scan shift | every chain | 2 chains, 3,797 flops | `scripts/scan_shift.py`, route-4 |
+| Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops | `scripts/scan_shift.py`, route-4 |
 | Top setup WNS, SS, func, placed | within about 59 ps | 0.0 ps (worst clk endpoint +33.9 ps) | route-3 scratch |
 | Global route overflow after the tree | none | bank 0 (44.1% usage), receive 49 (49.7%), top 64 (east edge) | route-4 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3% routed; receive 18.4% placed | route-4, trial-4 |
+| SLVT share | at most 35% | bank 6.3%, receive 17.7%, routed | route-4 |
 | Idle standard-cell power | at most 15% of full load | 6.6% (estimate on trial-4 placements); every root gate closed and every SRAM disabled in the idle window | `scripts/idle_power.py --placement-estimate` |
-| Sign-off, every level | SIGNOFF PASS | bank: PASS (27 checks); receive: see below; top not run (no GDS) | route-4 |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (27 checks); receive: FAIL, 20 passed (routing, drc, lvs, structure, slack, clocks, electrical); top not run (no GDS) | route-4 |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
