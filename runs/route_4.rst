@@ -176,9 +176,24 @@ buffers in the east channel and back to the receive partition's pins,
 minutes on one thread, and the session ended there: the top has no
 detailed route or GDS, and nothing that needs them (the top's sign-off,
 flat timing, idle power and the reset check on final netlists) was run.
-The hold at the partition's fabric inputs comes from input budgets that
-count from the top's mean arrival while the partition's clock pin is
-reached later, and is the next thing to work on.
+A hold report on the top's tree database shows the cause. The receive
+partition's view asks 199.9 ps of hold at ``frx_data[10]`` against its
+clock pin, which the top's tree reaches at 272.1 ps, while the port's data
+leaves at the top's mean arrival (434.6 ps at the worst corner), so each of
+the 259 fabric nets takes a hold buffer of about 100 ps:
+
+.. code-block:: none
+
+   434.6   input external delay
+    22.7   457.3 ^ frx_data[10] (in)
+   103.6   560.9 ^ hold4810/Y (HB4xp67_ASAP7_75t_R)
+   128.9   272.1 ^ u_rx/clk (cce_rx)
+   199.9   480.0   library hold time
+
+The partition's registers behind its fabric pins are clocked about 45 ps
+after the top's mean arrival. Either the top's tree reaches ``u_rx/clk``
+that much earlier, or the partition takes the hold margin of its fabric
+inputs itself, beside its own input registers; that is the next change.
 
 Receive partition GDS
 ---------------------
