@@ -179,7 +179,7 @@ flat timing, idle power and the reset check on final netlists) was run.
 A hold report on the top's tree database shows the cause. The receive
 partition's view asks 199.9 ps of hold at ``frx_data[10]`` against its
 clock pin, which the top's tree reaches at 272.1 ps, while the port's data
-leaves at the top's mean arrival (434.6 ps at the worst corner), so each of
+leaves at the top's mean arrival (434.6 ps in that report), so each of
 the 259 fabric nets takes a hold buffer of about 100 ps:
 
 .. code-block:: none
