@@ -100,7 +100,7 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(ABSTRACT_NEEDS)-%
 # level's build folder.
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
-	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl flow/common/legalize.tcl)
+	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl flow/common/legalize.tcl $(wildcard flow/$*/partition_clocks.tcl))
 	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl flow/common/legalize.tcl $(call named_in_config,$*,congested_route) $(wildcard flow/$*/pre_global_route.tcl))
 	$(call orfs,$*) finish
 	cp $(call results,$*)/6_final.odb build/$*/final.odb
@@ -141,15 +141,16 @@ $(BUMPS): scripts/bump_sources.py flow/cce_top/pdn.tcl flow/cce_top/config.mk
 	scripts/bump_sources.py --out $@
 
 # SIGN-OFF
-# The top is built on views of the routed partitions. Every level's sign-off
-# and every own check runs, whatever an earlier one gave, and the target
-# fails if any of them failed.
+# The top is built on views of the routed partitions, and the ECO revision
+# on the routed top. Every level's sign-off and every own check runs,
+# whatever an earlier one gave, and the target fails if any of them failed.
 .PHONY: signoff
 signoff: bumps
 	$(MAKE) $(addprefix final-,$(PARTITIONS))
 	$(MAKE) final-cce_top
+	$(MAKE) eco-cce_top
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) cce_top_eco; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
@@ -159,8 +160,8 @@ signoff: bumps
 # What the project's targets need and sign-off does not measure, on the
 # final databases. Each script's self-test shows it failing on a bad input.
 FINAL = $(foreach level,$(1),build/$(level)/final.odb)
-.PHONY: checks checks-layout checks-scan checks-reset checks-flat checks-power
-checks: checks-layout checks-scan checks-reset checks-flat checks-power
+.PHONY: checks checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
+checks: checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
 
 checks-layout:
 	scripts/check_floorplan.py --self-test
@@ -184,7 +185,6 @@ checks-power:
 	scripts/idle_power.py --self-test --out build/power/self-test
 	scripts/idle_power.py --out build/power/idle
 
-.PHONY: checks-eco
 checks-eco:
 	scripts/eco_cells.py --self-test
 	scripts/eco_cells.py build/cce_top/final.odb build/cce_top_eco/final.odb

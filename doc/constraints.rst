@@ -164,10 +164,15 @@ RTL (RVT, before placement):
      - 670 ps
      - 471 ps
    * - ``cce_rx``
-     - ``core_reset``, ``refresh`` in
+     - ``refresh`` in
      - ``clk``
      - 500 ps
      - 641 ps
+   * - ``cce_rx``
+     - ``core_reset`` in
+     - ``clk``
+     - 400 ps
+     - 741 ps
    * - ``cce_rx``
      - ``resync_*`` out
      - ``clk``
@@ -196,9 +201,14 @@ The budgets stand as ``[[timing.port]]`` entries in each partition's sign-off
 configuration, so sign-off holds the SDC to them.
 
 Note that ``core_reset`` reaches every flop of a partition and the root clock
-gate's enable. The 641 ps left for it in a partition must hold the reset's
+gate's enable. The time left for it in a partition must hold the reset's
 buffer tree, and the gate's enable must arrive before the gate's own early
-clock edge.
+clock edge. The bank registers the reset before its gate. In ``u_rx`` the
+reset opens the gate directly, and the gate is clocked about 500 ps ahead of
+the registers' mean, so with 500 ps at the pin the enable missed setup by
+75 ps. The reset comes from a register with no select behind it, so its top
+part is clock-to-output, wire and buffer (300 ps) plus the 100 ps offset,
+and ``u_rx`` takes it with a 400 ps budget.
 
 Fabric budget after the ECO
 ---------------------------

@@ -42,9 +42,14 @@ input_ns = [0.0, 0.670]            # the top's 470 ps, and wire and buffers to t
 output_ns = [0.0, 0.670]
 
 [[timing.port]]
-name = ["core_reset", "refresh"]
+name = ["refresh"]
 modes = ["func"]
 input_ns = [0.0, 0.500]            # top clock-to-output and wire
+
+[[timing.port]]
+name = ["core_reset"]
+modes = ["func"]
+input_ns = [0.0, 0.400]            # reset register clock-to-output and wire, no select
 
 [[timing.port]]
 name = ["resync_*"]

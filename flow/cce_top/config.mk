@@ -47,6 +47,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cce_top/global_place.tcl
 # legalizing.
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/legalize.tcl
 
+# CLOCK TREE
+export PARTITION_CLOCK_TCL = $(PROJECT_ROOT)/flow/cce_top/partition_clocks.tcl
+
 # ROUTING
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/cce_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/congested_route.tcl

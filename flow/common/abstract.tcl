@@ -25,6 +25,14 @@ if { [string index $stage 0] >= 4 } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The mean clock arrival at the registers, which sign-off counts port
+# budgets from, for the top's clock tree.
+set means [open $::env(WORK_HOME)/$::env(DESIGN_NAME)_$view_corner.clock w]
+foreach clock {clk ring_clk} {
+  puts $means "$clock [mean_clock_arrival $clock]"
+}
+close $means
+
 write_timing_model -scene $view_corner $::env(WORK_HOME)/$::env(DESIGN_NAME)_$view_corner.lib
 if { $view_corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(WORK_HOME)/$::env(DESIGN_NAME).lef

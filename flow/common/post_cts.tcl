@@ -249,6 +249,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/common/clock_balance.tcl
+if { [info exists ::env(PARTITION_CLOCK_TCL)] } {
+  source $::env(PARTITION_CLOCK_TCL)
+}
 
 set block [ord::get_db_block]
 set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]

@@ -65,12 +65,14 @@ if {$timing_mode eq "shift"} {
   set fabric_budget 4500
   set received_budget 4500
   set from_top_register 4500
+  set from_reset_register 4500
   set to_top_register 4500
   set scan_budget 4500
 } else {
   set fabric_budget 700            ;# the fabric's 647 ps after the ECO and the east pin buffer
   set received_budget 670          ;# the top's 470 ps and wire to its west pins
   set from_top_register 500        ;# top clock-to-output and wire
+  set from_reset_register 400      ;# reset register clock-to-output and wire
   set to_top_register 600          ;# top wire, resync router logic and setup
   set scan_budget 700              ;# the top's 470 ps and wire from its north pins
 }
@@ -91,9 +93,13 @@ set_input_delay -min 0 {*}$core_clock [get_ports {icm_ready esq_ready}]
 set_input_delay -max $received_budget {*}$core_clock [get_ports {icm_ready esq_ready}]
 
 # TOP REGISTERS
-set core_inputs [get_ports {core_reset refresh}]
-set_input_delay -min 0 {*}$core_clock $core_inputs
-set_input_delay -max $from_top_register {*}$core_clock $core_inputs
+set_input_delay -min 0 {*}$core_clock [get_ports refresh]
+set_input_delay -max $from_top_register {*}$core_clock [get_ports refresh]
+
+# The reset reaches the root clock gate's enable, which is clocked about
+# 500 ps ahead of the port registers' mean.
+set_input_delay -min 0 {*}$core_clock [get_ports core_reset]
+set_input_delay -max $from_reset_register {*}$core_clock [get_ports core_reset]
 
 set core_outputs [get_ports {resync_valid resync_mark resync_request resync_peer*}]
 set_output_delay -min 0 {*}$core_clock $core_outputs

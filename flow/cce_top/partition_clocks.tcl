@@ -1,0 +1,221 @@
+# PARTITION CLOCK PINS
+# The tree builder balances a partition's clock pin against its latest
+# register, from the view's clock tree path, while port budgets count from
+# the mean arrival at the registers. With the receive partition's first
+# routed views, its pin came 178 ps early against the top's mean at the slow
+# corner and its inputs missed setup by 144 ps; with its tree views, the pin
+# came late and its 259 fabric inputs each took a 100 ps delay cell for
+# hold. Each partition's pin is therefore moved so that the partition's
+# mean register arrival, written beside its views, meets the top's mean at
+# the slow corner. It takes its clock from the ungated trunk net that gives
+# the nearest arrival, through a buffer every 70 um down the trunk to the
+# pin's height, one beside the pin and, where the trunk ends too early,
+# delay buffers beside that one.
+# Hook scripts run inside a procedure, so the values that the procedures
+# below share are global.
+set block [ord::get_db_block]
+set ::clock_buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set ::partition_halo [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+set arrival_tolerance 10.0
+set buffer_step 25.0                                   ;# a BUFx24 stage at the slow corner
+
+proc partition_mean { master clock } {
+  set path $::env(PROJECT_ROOT)/build/$master/${master}_slow.clock
+  if { ![file exists $path] } {
+    utl::error FLW 984 "$path, the mean clock arrival of $master, is missing."
+  }
+  set channel [open $path]
+  set means [read $channel]
+  close $channel
+  foreach { name mean } $means {
+    if { $name == $clock } {
+      return $mean
+    }
+  }
+  utl::error FLW 985 "$path gives no mean arrival for $clock."
+}
+
+proc slow_arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc partition_input_slacks { inst } {
+  set hold 1e9
+  set setup 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    if { [regexp {^(clk|ring_clk|scan_en)$} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_min]
+    if { [string is double -strict $slack] } {
+      set hold [expr { min($hold, $slack) }]
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] } {
+      set setup [expr { min($setup, $slack) }]
+    }
+  }
+  return [list $hold $setup]
+}
+
+# The clock nets ahead of every clock gate, driven by a buffer, with the
+# arrival at their driver's output.
+proc trunk_nets { port } {
+  set found {}
+  set pending [list [$port getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock_* [$inst getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        lappend found [list $output [slow_arrival "[$inst getName]/Y"]]
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+proc place_clock_buffer { name net x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::clock_buffer_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
+}
+
+proc tap_clock { inst tap extra } {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm clk]
+  set macro_box [$inst getBBox]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set width [$::clock_buffer_master getWidth]
+  if { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    set side_x [expr { [$macro_box xMin] - $::partition_halo - $width }]
+  } else {
+    set side_x [expr { [$macro_box xMax] + $::partition_halo }]
+  }
+  lassign [[[driver_of $tap] getInst] getLocation] trunk_x trunk_y
+  set steps [expr { int(ceil(abs($trunk_y - $pin_y) / (70.0 * [$block getDbUnitsPerMicron]))) }]
+  set added {}
+  set net $tap
+  set name [$inst getName]
+  for { set step 1 } { $step <= $steps } { incr step } {
+    set y [expr { round($trunk_y + ($pin_y - $trunk_y) * $step / double($steps)) }]
+    lassign [place_clock_buffer "partition_clock_${name}_$step" $net $trunk_x $y] buffer net
+    lappend added $buffer $net
+  }
+  for { set step 0 } { $step <= $extra } { incr step } {
+    lassign [place_clock_buffer "partition_clock_${name}_pin$step" $net $side_x $pin_y] buffer net
+    lappend added $buffer $net
+  }
+  $clock_pin connect $net
+  estimate_parasitics -placement
+  return $added
+}
+
+proc untap_clock { inst net added } {
+  [$inst findITerm clk] connect $net
+  foreach { output buffer } [lreverse $added] {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Buffers of the old branch that drive nothing once the pin has moved.
+proc remove_unloaded { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if { ![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set top_mean [mean_clock_arrival clk slow]
+
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  set name [$inst getName]
+  set net [$clock_pin getNet]
+  set target [expr { $top_mean - [partition_mean [[$inst getMaster] getName] clk] }]
+  set arrival [slow_arrival $name/clk]
+  lassign [partition_input_slacks $inst] hold setup
+  utl::info FLW 981 [format "%s/clk at %.1f ps from %s, target %.1f ps: input hold %.1f ps, setup %.1f ps." \
+    $name $arrival [$net getName] $target $hold $setup]
+  if { abs($arrival - $target) <= $arrival_tolerance } {
+    continue
+  }
+
+  # The tap chain's own delay is learnt from each trial.
+  set trunk [trunk_nets [$block findBTerm clk]]
+  set overhead 100.0
+  set best [list $net 0 $arrival]
+  set tried {}
+  for { set trial 0 } { $trial < 6 } { incr trial } {
+    set choice {}
+    foreach entry $trunk {
+      lassign $entry candidate candidate_arrival
+      if { $choice == {} || abs($candidate_arrival + $overhead - $target) < abs([lindex $choice 1] + $overhead - $target) } {
+        set choice $entry
+      }
+    }
+    lassign $choice tap tap_arrival
+    set extra [expr { max(0, int(round(($target - $tap_arrival - $overhead) / $buffer_step))) }]
+    if { [lsearch -exact $tried "$tap $extra"] >= 0 } {
+      break
+    }
+    lappend tried "$tap $extra"
+    set added [tap_clock $inst $tap $extra]
+    set moved [slow_arrival $name/clk]
+    untap_clock $inst $net $added
+    set overhead [expr { $moved - $tap_arrival - $extra * $buffer_step }]
+    utl::info FLW 982 [format "%s/clk from %s with %d delay buffers: %.1f ps." $name [$tap getName] $extra $moved]
+    if { abs($moved - $target) < abs([lindex $best 2] - $target) } {
+      set best [list $tap $extra $moved]
+    }
+    if { abs($moved - $target) <= $arrival_tolerance } {
+      break
+    }
+  }
+
+  lassign $best tap extra moved
+  if { $tap != $net } {
+    tap_clock $inst $tap $extra
+    remove_unloaded $net
+    estimate_parasitics -placement
+    lassign [partition_input_slacks $inst] hold setup
+    utl::info FLW 983 [format "%s/clk at %.1f ps from %s with %d delay buffers: input hold %.1f ps, setup %.1f ps." \
+      $name [slow_arrival $name/clk] [$tap getName] $extra $hold $setup]
+  }
+}
