@@ -281,10 +281,14 @@ Exceptions
 
 There are no false paths inside a clock and no clock groups. The one
 multicycle path is the flow-only exception on ``scan_en`` above. In the
-flow's mode, ``scan_en`` reaches the ring clock's registers under the
-one-period clock-crossing bound as well, which holds there because the
-bound names the clocks; sign-off's modes hold ``scan_en`` constant, so this
-pessimism stays in the flow's figures only.
+flow's mode, ``scan_en`` also reaches the ring clock's registers, where the
+one-period clock-crossing bound would hold it because that bound names the
+clocks. In the partitions this pessimism stays in the flow's figures (about
+-220 ps). At the top, setup repair after the global route spent hours on it
+(-704 ps), so the top's SDC gives ``scan_en`` in the flow's mode a
+``set_max_delay`` of eight core periods from the pin, which takes
+precedence over the clock-level bound. Sign-off's modes hold ``scan_en``
+constant and never read either.
 
 Checks run
 ----------

@@ -22,7 +22,7 @@ set buffer_step 25.0                                   ;# a BUFx24 stage at the 
 proc partition_mean { master clock } {
   set path $::env(PROJECT_ROOT)/build/$master/${master}_slow.clock
   if { ![file exists $path] } {
-    utl::error FLW 984 "$path, the mean clock arrival of $master, is missing."
+    utl::error FLW 995 "$path, the mean clock arrival of $master, is missing."
   }
   set channel [open $path]
   set means [read $channel]
@@ -32,7 +32,7 @@ proc partition_mean { master clock } {
       return $mean
     }
   }
-  utl::error FLW 985 "$path gives no mean arrival for $clock."
+  utl::error FLW 996 "$path gives no mean arrival for $clock."
 }
 
 proc slow_arrival { pin } {
@@ -171,7 +171,7 @@ foreach inst [$block getInsts] {
   set target [expr { $top_mean - [partition_mean [[$inst getMaster] getName] clk] }]
   set arrival [slow_arrival $name/clk]
   lassign [partition_input_slacks $inst] hold setup
-  utl::info FLW 981 [format "%s/clk at %.1f ps from %s, target %.1f ps: input hold %.1f ps, setup %.1f ps." \
+  utl::info FLW 992 [format "%s/clk at %.1f ps from %s, target %.1f ps: input hold %.1f ps, setup %.1f ps." \
     $name $arrival [$net getName] $target $hold $setup]
   if { abs($arrival - $target) <= $arrival_tolerance } {
     continue
@@ -200,7 +200,7 @@ foreach inst [$block getInsts] {
     set moved [slow_arrival $name/clk]
     untap_clock $inst $net $added
     set overhead [expr { $moved - $tap_arrival - $extra * $buffer_step }]
-    utl::info FLW 982 [format "%s/clk from %s with %d delay buffers: %.1f ps." $name [$tap getName] $extra $moved]
+    utl::info FLW 993 [format "%s/clk from %s with %d delay buffers: %.1f ps." $name [$tap getName] $extra $moved]
     if { abs($moved - $target) < abs([lindex $best 2] - $target) } {
       set best [list $tap $extra $moved]
     }
@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
     remove_unloaded $net
     estimate_parasitics -placement
     lassign [partition_input_slacks $inst] hold setup
-    utl::info FLW 983 [format "%s/clk at %.1f ps from %s with %d delay buffers: input hold %.1f ps, setup %.1f ps." \
+    utl::info FLW 994 [format "%s/clk at %.1f ps from %s with %d delay buffers: input hold %.1f ps, setup %.1f ps." \
       $name [slow_arrival $name/clk] [$tap getName] $extra $hold $setup]
   }
 }

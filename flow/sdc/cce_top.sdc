@@ -117,3 +117,12 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The crossing bound above names the clocks, so in the flow's mode it also
+# held the free scan enable to one core period into the ring clock's
+# registers, and setup repair at the top's global route spent hours on that
+# path (-704 ps). A bound from the pin itself takes precedence and gives it
+# the same eight core periods as its multicycle path.
+if {$timing_mode eq "flow"} {
+  set_max_delay [expr {8 * $clk_period}] -from [get_ports scan_en]
+}
