@@ -296,6 +296,14 @@ gates whose registers arrive late on the always-on clock's delay chains are
 moved up the chain, and the gates of registers that take an input port are
 moved until those registers are clocked just ahead of the mean.
 
+At the top, each partition's ``clk`` pin is driven so that the
+partition's mean register arrival meets the top's mean at the slow corner.
+The tree builder would balance the pin against the partition's latest
+register instead. Each partition's views therefore come with its mean
+arrival, and after the tree the pin takes its clock from the ungated trunk
+net that gives the nearest arrival, through buffers in the spine and one
+beside the pin.
+
 Scan uses ``SDFHx1`` flops, swapped at the floorplan and stitched in
 placement order at global placement. Once the clock tree is built, each
 chain is stitched again with the flops of one clock leaf together, because

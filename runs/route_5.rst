@@ -72,9 +72,12 @@ The band between the SRAM pairs is 29.9 um tall and holds about 3,080 um²
 of sites. The table's cone (952 um²), the input stage and CRC, and the
 unpacker with the output registers need more than that at any density that
 routes, and whatever spills goes into the channels' pin spans. The table
-needs a taller band, which changes the partition's outline and the top's
-floorplan; that is the next step. The placement of route-4 stays, and its
-route was run again with this run's scripts.
+needs a taller band on the present 36.5 um channels, which changes the
+partition's outline and the top's floorplan; that is the next step.
+Route-2 tried a taller band only with the 28 um channel, whose mouths then
+limited the route (2,896 overflow), so height alone has not been judged
+with the wider channel. The placement of route-4 stays, and its route was
+run again with this run's scripts.
 
 .. note: figures of the last receive route are added below when it ends.
 
@@ -133,6 +136,30 @@ the ring clock's registers through the clock-crossing bound, and setup
 repair after the global route worked on that path (-704 ps) for as long as
 it ran. The top's SDC now bounds ``scan_en`` from its pin in that mode only
 (``doc/constraints.rst``); sign-off's modes never read it.
+
+The top then routed globally with no overflow (9.1% usage). Repair after
+the global route left one setup miss and a few hold misses at the receive
+partition's fabric pins:
+
+.. code-block:: none
+
+   setup: final |       9 |     135 |       31 |      0 |     5 |    +0.0% |  -84.860 |     -280.7 |      -84.9 |      1 | u_root_gate.u_icg/ENA
+   hold:  final |       1 |      16 |            0 |    +0.1% | -12.124 | -70.769 | u_rx/frx_data[68]
+
+Its first detailed route, on four threads, left 7,631 violations after the
+first pass (about 50 minutes) and 1,892 after the second (about 45
+minutes). TOP_DRT_MORE
+
+Receive partition: route-4's placement again
+--------------------------------------------
+
+With this run's scripts (the ``core_reset`` budget, the scan port buffer
+that keeps the port on its own net) route-4's placement gave 29 overflow
+after the tree. Its detailed route, on eight threads in a scratch build
+with the committed scripts, went 23,360, 12,565, 12,723, 7,110, 5,623,
+4,483, 4,318 RX_DRT_MORE, about 20 minutes a pass, against 22,654,
+13,734, 13,021 and 7,692 in route-4: the same plateau in the first-beat
+channel.
 
 What was not run or is open
 ---------------------------

@@ -309,3 +309,53 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - not judged
      - ``route_4.rst``
+   * - route-5
+     - ``cce_rx``
+     - table fence (registers only), placement and trial route
+     - 0.0 placed
+     - 0 placed
+     - not judged
+     - 15,725 at placement
+     - not run
+     - 2,855 (43.1%)
+     - ``route_5.rst``
+   * - route-5
+     - ``cce_rx``
+     - partial blockage over the channels, clock tree, global route
+     - 0.0 placed
+     - 0 placed
+     - not judged
+     - 428
+     - not run
+     - not judged
+     - ``route_5.rst``
+   * - route-5
+     - ``cce_rx``
+     - table cone fence, clock tree, global route
+     - 0.0 placed
+     - 0 placed
+     - not judged
+     - 676
+     - not run
+     - not judged
+     - ``route_5.rst``
+   * - route-5
+     - ``cce_rx``
+     - route-4's placement with this run's scripts, clock tree, global and detailed route (scratch build, stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 29 (49.9%)
+     - 23,360, 12,565, 12,723, 7,110, 5,623, 4,483, 4,318 after seven passes
+     - not judged
+     - ``route_5.rst``
+   * - route-5
+     - ``cce_top``
+     - partition clock pins at the top's mean, clock tree, global and detailed route (stopped)
+     - -84.9 after global-route repair (root gate enable)
+     - -84.9
+     - -12.1 after 9 + 16 hold buffers
+     - 0 (9.1%)
+     - 7,631, 1,892 after two passes
+     - not judged
+     - ``route_5.rst``

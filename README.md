@@ -19,10 +19,12 @@ partition's detailed route does not converge in its SRAM channels (7,692
 violations after four passes), so its first GDS carries those violations,
 and its first sign-off run passes 20 checks and fails seven, each listed in
 `signoff/pending`.
-The top level routes globally on the partitions' views with 64 overflow
-at its east edge and has no GDS yet, so no top sign-off run exists.
-Figures come from the runs named in the table and in `runs/runs.rst` and
-`runs/route_4.rst` (scripts of this commit unless a row says otherwise).
+The top level routes globally on the partitions' views with no overflow
+(route-5), but its first detailed route had not finished, so it has no GDS
+and no sign-off run yet.
+Figures come from the runs named in the table and in `runs/runs.rst`,
+`runs/route_4.rst` and `runs/route_5.rst` (scripts of this commit unless a
+row says otherwise).
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -43,18 +45,18 @@ The RTL is frozen (see below).
 | Bank utilization | 53% | 53.3% routed | route-4, `scripts/check_floorplan.py --final` |
 | Receive utilization | 55% | 46.9% routed (104.76 um wide); listed in `signoff/pending` | route-4, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
-| Receive route | no DRC violation | 22,654, 13,734, 13,021, 7,692 after four passes, not converging | route-4 |
+| Receive route | no DRC violation | 22,654, 13,734, 13,021, 7,692 after four passes (route-4); 4,318 after seven with this commit's scripts (route-5), not converging | route-4, route-5 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-4 sign-off |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.18% | route-4 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
 | Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops | `scripts/scan_shift.py`, route-4 |
 | Top setup WNS, SS, func, placed | within about 59 ps | 0.0 ps (worst clk endpoint +33.9 ps) | route-3 scratch |
-| Global route overflow after the tree | none | bank 0 (44.1% usage), receive 49 (49.7%), top 64 (east edge) | route-4 |
+| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 29 (49.9%), top 0 (9.1%) | route-5 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine and east channel) | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% | bank 6.3%, receive 17.7%, routed | route-4 |
 | Idle standard-cell power | at most 15% of full load | 6.6% (estimate on trial-4 placements); every root gate closed and every SRAM disabled in the idle window | `scripts/idle_power.py --placement-estimate` |
-| Sign-off, every level | SIGNOFF PASS | bank: PASS (27 checks); receive: FAIL, 20 passed (routing, drc, lvs, structure, slack, clocks, electrical); top not run (no GDS) | route-4 |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (27 checks); receive: FAIL, 20 passed (routing, drc, lvs, structure, slack, clocks, electrical); top not run (no GDS) | route-4, route-5 |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
@@ -72,35 +74,39 @@ a reason from a report, a review or a failing test.
 
 - Receive partition: its detailed route does not converge. Both SRAMs of
   a pair put a data pin on every M4 track of the same spans (pitch 0.048
-  um, six times the bank SRAMs' density), and the channel between them
-  also holds the sequence-check table. Holding each read bit's select and
-  register halfway across the channel, with 7 um escape lanes kept free
-  beside the pins in global placement, took the global route from 67 to
-  49 overflow and the second pass from 16,742 to 13,734 violations, but
-  the route still ended at 13,021 after three passes and 7,692 after four
-  (`runs/route_4.rst`). Its first GDS, from a detailed route limited to
-  four passes on the command line, carries those violations. Its utilization stays about 44% against 55%
+  um, six times the bank SRAMs' density), and the 29.9 um band between the
+  pairs is too small for the sequence table (952 um² with its read select
+  and clock gates), the input stage and the unpacker, so logic spills into
+  the channels' pin spans. Route-5 tried a fence for the table's
+  registers, a partial blockage over the channels and a fence for the
+  table's whole cone; each routed globally worse than route-4's placement
+  (49, then 29 with this commit's scripts, against 428 and 676 after the
+  tree; `runs/route_5.rst`). The next step is a taller band on the present
+  36.5 um channels, which changes the partition's outline and the top's
+  floorplan. Until then the
+  partition's views and GDS are route-4's, from a detailed route limited
+  to four passes, and its utilization stays about 44% against 55%
   (`signoff/pending`, review finding F7).
-- Top: the global route on views of the fourth bank route and of the
-  receive partition's clock tree ends with 64 overflow at the east edge,
-  where the fabric receive nets run from the die's pins to hold buffers in
-  the east channel and back to the receive partition's pins 1 um away. The
-  repair after that route ran past 80 minutes and the session ended
-  before the top's detailed route; there is no top GDS, so no top sign-off
-  run, flat timing, idle power figure or reset check on final netlists.
-  Hold at the receive partition's fabric inputs, taken from the top's
-  mean arrival, is the cause to work on.
+- Top: each partition's clock pin is now driven so that the partition's
+  mean register arrival meets the top's (route-5), which took the top's
+  hold buffers after the tree from 332 to 9 and its global route from 64
+  overflow to none. Its first detailed route was still running at the end
+  of route-5 (7,631 and 1,892 violations after two passes), so the top has
+  no GDS and no sign-off run, and flat timing, the idle power figure and
+  the reset check on final netlists were not run. After the global route
+  the root clock gate's enable misses setup by 84.9 ps: the gate is clocked
+  from the trunk while the wake registers behind its enable are clocked at
+  the top's mean.
 - The ECO revision (`make eco-cce_top`, `signoff/cce_top_eco.toml`,
   `doc/eco.rst`) is scripted and was tried on the top's tree database (80
-  status pins to the south edge, 0.69% of the top's cells added or moved);
-  it waits for the routed base top. In that trial the sign-off command's
-  `sdc` check held the fabric ports to the locked 530 ps even with the
-  ECO configuration's 647 ps entry; the 647 ps reaches the timing through
-  `FABRIC_DELAY` in the `func` mode.
+  status pins to the south edge, 0.69% of the top's cells added or moved).
+  In that trial the sign-off command's `sdc` check held the fabric ports to
+  the locked 530 ps even with the ECO configuration's 647 ps entry; the 647
+  ps reaches the timing through `FABRIC_DELAY` in the `func` mode.
 - The flow's own timing mode bounds `scan_en` to the ring clock's registers
   by the clock-crossing limit of one core period, which sign-off's modes do
-  not see; its repair reports about -220 ps there in the partitions and
-  -424 ps at the top, to no effect.
+  not see; in the partitions its repair reports about -220 ps there, to no
+  effect. The top's SDC bounds `scan_en` from its pin instead.
 - The root clock gates' enables include busy flags without a reset, so a
   four-state gate simulation from power-up keeps them unknown; the idle
   power check starts its flops at zero. The four-state reset check on the
