@@ -147,8 +147,25 @@ partition's fabric pins:
    hold:  final |       1 |      16 |            0 |    +0.1% | -12.124 | -70.769 | u_rx/frx_data[68]
 
 Its first detailed route, on four threads, left 7,631 violations after the
-first pass (about 50 minutes) and 1,892 after the second (about 45
-minutes). TOP_DRT_MORE
+first pass (47 minutes) and 1,892 after the second (50 minutes), then 1,830,
+700, 621, 599, 588, 564, 549, 544, 544 and 525 in passes of one to thirteen
+minutes, and it was stopped there. Every one of the last 544 reported lies
+in the 1.08 um strip between the receive partition's east edge and the
+die's (x 300 to 309 um, y 40 to 80 um): shorts and end-of-line spacing on
+M3 to M7, on fabric receive nets. The 16 hold buffers that the repair after
+the global route put on those nets were placed above the partition at the
+die's edge, since no row runs beside it, so each net runs from its pin up
+about 60 um to the buffer and back:
+
+.. code-block:: none
+
+   net5394: u_rx/frx_data[159] at (308.0, 66.8), hold5397/Y at (307.9, 133.8)
+   frx_data[219]: port, hold5443/A at (305.8, 132.2)
+
+The fabric receive nets must take no top buffer: their hold has to be met
+by the partition's clock pin with margin at the global route's parasitics
+(+25.8 ps after the tree became -12.1 ps after the global route), or inside
+the partition.
 
 Receive partition: route-4's placement again
 --------------------------------------------
@@ -157,7 +174,8 @@ With this run's scripts (the ``core_reset`` budget, the scan port buffer
 that keeps the port on its own net) route-4's placement gave 29 overflow
 after the tree. Its detailed route, on eight threads in a scratch build
 with the committed scripts, went 23,360, 12,565, 12,723, 7,110, 5,623,
-4,483, 4,318 RX_DRT_MORE, about 20 minutes a pass, against 22,654,
+4,739, 4,483, 4,318, 3,888 and 3,315 in ten passes, about 20 minutes a
+pass, and was stopped there, against 22,654,
 13,734, 13,021 and 7,692 in route-4: the same plateau in the first-beat
 channel.
 
@@ -167,5 +185,9 @@ What was not run or is open
 - The receive partition has no converged route, so its views and GDS stay
   those of route-4.
 - The top's root clock gate misses setup at its enable by 99 ps after the
-  tree: the gate is clocked from the trunk while the wake registers that
-  drive its enable are clocked at the top's mean.
+  tree and 84.9 ps after the global route: the gate is clocked from the
+  trunk while the wake registers that drive its enable are clocked at the
+  top's mean.
+- The top has no GDS, so neither level but the bank has a sign-off run of
+  this run's scripts, and flat timing, idle power and the reset check on
+  final netlists were not run. The ECO revision waits for the routed top.

@@ -346,7 +346,7 @@ judged before the clock tree. Area is standard-cell area in um².
      - not judged
      - not judged
      - 29 (49.9%)
-     - 23,360, 12,565, 12,723, 7,110, 5,623, 4,483, 4,318 after seven passes
+     - 23,360 after the first pass, 3,315 after ten
      - not judged
      - ``route_5.rst``
    * - route-5
@@ -356,6 +356,6 @@ judged before the clock tree. Area is standard-cell area in um².
      - -84.9
      - -12.1 after 9 + 16 hold buffers
      - 0 (9.1%)
-     - 7,631, 1,892 after two passes
+     - 7,631 after the first pass, 525 after twelve (east edge strip)
      - not judged
      - ``route_5.rst``

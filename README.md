@@ -16,12 +16,13 @@ top level (`cce_top`), with 28 SRAM macros.
 **Status: not signed off.** The bank partition is signed off: its fifth
 route (route-4) gives SIGNOFF PASS with 27 checks passed. The receive
 partition's detailed route does not converge in its SRAM channels (7,692
-violations after four passes), so its first GDS carries those violations,
+violations after four passes in route-4, 3,315 after ten in route-5), so
+its first GDS carries route-4's violations,
 and its first sign-off run passes 20 checks and fails seven, each listed in
 `signoff/pending`.
 The top level routes globally on the partitions' views with no overflow
-(route-5), but its first detailed route had not finished, so it has no GDS
-and no sign-off run yet.
+(route-5), but its first detailed route stopped at 525 violations, so it
+has no GDS and no sign-off run yet.
 Figures come from the runs named in the table and in `runs/runs.rst`,
 `runs/route_4.rst` and `runs/route_5.rst` (scripts of this commit unless a
 row says otherwise).
@@ -45,7 +46,8 @@ The RTL is frozen (see below).
 | Bank utilization | 53% | 53.3% routed | route-4, `scripts/check_floorplan.py --final` |
 | Receive utilization | 55% | 46.9% routed (104.76 um wide); listed in `signoff/pending` | route-4, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
-| Receive route | no DRC violation | 22,654, 13,734, 13,021, 7,692 after four passes (route-4); 4,318 after seven with this commit's scripts (route-5), not converging | route-4, route-5 |
+| Receive route | no DRC violation | 22,654, 13,734, 13,021, 7,692 after four passes (route-4); 3,315 after ten with this commit's scripts (route-5), not converging | route-4, route-5 |
+| Top route | no DRC violation | 7,631 after the first pass, 525 after twelve, all in the strip east of the receive partition; stopped | route-5 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-4 sign-off |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.18% | route-4 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
@@ -90,10 +92,13 @@ a reason from a report, a review or a failing test.
 - Top: each partition's clock pin is now driven so that the partition's
   mean register arrival meets the top's (route-5), which took the top's
   hold buffers after the tree from 332 to 9 and its global route from 64
-  overflow to none. Its first detailed route was still running at the end
-  of route-5 (7,631 and 1,892 violations after two passes), so the top has
-  no GDS and no sign-off run, and flat timing, the idle power figure and
-  the reset check on final netlists were not run. After the global route
+  overflow to none. Its first detailed route went from 7,631 violations
+  to 525 in twelve passes and was stopped there: all of them lie in the
+  1.08 um strip east of the receive partition, where 16 hold buffers on
+  fabric receive nets were placed 60 um up the die's edge, since no row
+  runs beside the partition. Those nets must take no top buffer. The top
+  has no GDS and no sign-off run, and flat timing, the idle power figure
+  and the reset check on final netlists were not run. After the global route
   the root clock gate's enable misses setup by 84.9 ps: the gate is clocked
   from the trunk while the wake registers behind its enable are clocked at
   the top's mean.
