@@ -114,15 +114,18 @@ $(addprefix final-,$(LEVELS)): final-%: place-%
 # The flow's last repair works on global-route parasitics. A level named
 # here is repaired once more on its routed database with extracted
 # parasitics, in a variant of its own that the flow's report and GDS steps
-# then finish, and that variant gives the level's final database.
-CLOSED_LEVELS = cce_top
+# then finish, and that variant gives the level's final database. The top
+# left it in route-8: the stage's incremental global route took its new
+# buffers' nets round the banks through the spine, where M6 over the banks
+# was full, and setup went from -101.5 ps to -1,305 ps.
+CLOSED_LEVELS =
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   FLOW_VARIANT=close NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
 
-.PHONY: $(addprefix close-,$(CLOSED_LEVELS))
-$(addprefix close-,$(CLOSED_LEVELS)): close-%:
+.PHONY: $(addprefix close-,$(LEVELS))
+$(addprefix close-,$(LEVELS)): close-%:
 	@if [ ! build/$*/final.odb -nt $(call results,$*)/6_final.odb ] \
 	  || [ flow/common/close.tcl -nt build/$*/final.odb ] || [ flow/common/eco.tcl -nt build/$*/final.odb ]; then \
 	  mkdir -p $(call closed,$*) && \
@@ -187,12 +190,19 @@ signoff: bumps
 # What the project's targets need and sign-off does not measure, on the
 # final databases. Each script's self-test shows it failing on a bad input.
 FINAL = $(foreach level,$(1),build/$(level)/final.odb)
+# A level's final netlist, with its SPEF beside it, from the closure variant
+# where the level has one.
+final_netlist = build/$(1)/results/asap7/$(1)/$(if $(filter $(1),$(CLOSED_LEVELS)),close,base)/6_final.v
+FLAT_INPUTS = $(foreach level,$(LEVELS),--netlist $(level)=$(call final_netlist,$(level)) \
+  --spef $(level)=$(basename $(call final_netlist,$(level))).spef)
 .PHONY: checks checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
 checks: checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
 
 checks-layout:
 	scripts/check_floorplan.py --self-test
-	$(foreach level,$(LEVELS),scripts/check_floorplan.py --final $(level) build/$(level)/final.odb &&) true
+	status=0; for level in $(LEVELS); do \
+	  scripts/check_floorplan.py --final $$level build/$$level/final.odb || status=1; \
+	done; exit $$status
 
 checks-scan:
 	scripts/scan_shift.py --self-test $(call FINAL,cce_bank) --out build/gate/scan-self-test
@@ -206,11 +216,11 @@ checks-reset:
 
 checks-flat:
 	scripts/flat_timing.tcl --self-test --out build/flat_timing/self-test
-	scripts/flat_timing.tcl --out build/flat_timing/final
+	scripts/flat_timing.tcl $(FLAT_INPUTS) --out build/flat_timing/final
 
 checks-power:
 	scripts/idle_power.py --self-test --out build/power/self-test
-	scripts/idle_power.py --out build/power/idle
+	scripts/idle_power.py $(foreach level,$(LEVELS),$(call final_netlist,$(level))) --out build/power/idle
 
 checks-eco:
 	scripts/eco_cells.py --self-test

@@ -307,6 +307,13 @@ their port buffers alone, with no top register to share the clock's error,
 so its pin is taken 30 ps ahead of that target and those nets take no
 buffer beyond the port buffer in the east strip.
 
+At the top the tree builder puts its branch points over the banks, and
+each branch buffer is moved to the nearest channel, from where it can drive
+leaves across a bank. Right after the tree, every group of a tree net's
+loads (grouped by channel) whose middle lies more than 40 um from its
+driver gets a repeater at the load nearest that middle, before any gate is
+balanced.
+
 The tree builder also balances the top's own registers against the
 partitions' latest registers rather than the top's mean: the ungated
 registers came about 170 ps after the mean, and the root gate's enable,

@@ -469,3 +469,43 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - not judged
      - ``route_7.rst``
+   * - route-8
+     - ``cce_top``
+     - tree with clock repeaters, placement parasitics
+     - +25.5 (M5 clock wires); -69.8 with the platform's clock wire values (route-7: -179.1)
+     - 0
+     - +5.3
+     - not run
+     - not run
+     - not judged
+     - ``route_8.rst``
+   * - route-8
+     - ``cce_top``
+     - global route, 30 congestion rounds, no repair (stopped)
+     - -568.8
+     - -22,605.8
+     - -195.8
+     - 34
+     - not run
+     - not judged
+     - ``route_8.rst``
+   * - route-8
+     - ``cce_top``
+     - global route, five rounds, no repair; detailed route
+     - -46.8
+     - -71.7
+     - -73.6
+     - 2,882
+     - 0 after seven passes (22 min, 8 threads)
+     - not judged
+     - ``route_8.rst``
+   * - route-8
+     - ``cce_top``
+     - five-round global route with the flow's repair, detailed route (committed)
+     - +16.2 after repair, under a 20 ps margin
+     - 0
+     - met (90 hold buffers)
+     - 2,882
+     - 0 after seven passes (33 min, 6 threads)
+     - not judged
+     - ``route_8.rst``

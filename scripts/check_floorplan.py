@@ -571,6 +571,12 @@ def check_channels(checks, block, target):
     for name, box in partitions:
         for side in ("west", "east", "south", "north"):
             for gap, facing, start, end in side_gaps(box, side, obstacles, core):
+                # A strip longer across than along this side is the mouth of
+                # a channel that runs the other way, such as the 1.08 um gap
+                # between the upper and lower banks seen from u_rx, and is
+                # measured from that channel's own sides.
+                if end - start < gap:
+                    continue
                 where = (f"{name} {side} to {facing}, {microns(block, gap):.3f} um along "
                          f"{microns(block, start):.2f} to {microns(block, end):.2f} um")
                 if gap > widest[0]:

@@ -53,7 +53,10 @@ def delayed_flops():
 
 # NETLIST FILES
 def netlist_from_odb(odb_path, out_dir):
-    name = os.path.basename(odb_path).split(".")[0]
+    # Every level's database is final.odb in a folder of its own, so the
+    # folder's name goes into the netlist's.
+    folder = os.path.basename(os.path.dirname(os.path.abspath(odb_path)))
+    name = f"{folder}_{os.path.basename(odb_path).split('.')[0]}"
     verilog = os.path.join(out_dir, f"{name}.v")
     script = os.path.join(out_dir, f"write_{name}.tcl")
     with open(script, "w") as stream:
@@ -70,7 +73,10 @@ def netlist_paths(inputs, out_dir):
     for path in inputs:
         if not os.path.exists(path):
             raise Failure(f"{path} does not exist")
-        paths.append(netlist_from_odb(path, out_dir) if path.endswith(".odb") else path)
+        netlist = netlist_from_odb(path, out_dir) if path.endswith(".odb") else path
+        if netlist in paths:
+            raise Failure(f"{path} gives the netlist {netlist} a second time")
+        paths.append(netlist)
     return paths
 
 

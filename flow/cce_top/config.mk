@@ -55,9 +55,6 @@ export PARTITION_CLOCK_TCL = $(PROJECT_ROOT)/flow/cce_top/partition_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cce_top/post_cts.tcl
 
 # ROUTING
-# The flow's repair after global routing is left to the closure stage on the
-# routed database (see CLOSED_LEVELS in the Makefile).
-export SKIP_INCREMENTAL_REPAIR = 1
 # Nets that cross a bank have only M6 and M7 there, and the router's
 # congestion rounds send them round the banks instead: after 30 rounds the
 # worst setup path read -569 ps at the global route, behind a data net of

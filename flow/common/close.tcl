@@ -148,8 +148,17 @@ report_slacks "Extracted slack before repair"
 # The routed wires are longer than the global route's, and sign-off found
 # scan enable pins over the slew limit on the top that the flow had not
 # seen. They are repaired to the same margins as after global routing.
+# Clock gates are left free, since a held gate stops the buffering of its
+# scan enable net (RSZ-3006 at u_root_gate.u_icg/SE on the top). The check
+# of the frozen cells below still fails the stage if one of them changed.
 set clock_nets [clock_nets]
-set held [eco_hold [concat [clock_cells] $clock_nets]]
+set tree_cells {}
+foreach inst [clock_cells] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    lappend tree_cells $inst
+  }
+}
+set held [eco_hold [concat $tree_cells $clock_nets]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
 # SETUP REPAIR

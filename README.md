@@ -11,23 +11,22 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Top level routed on the 309.10 x 257.04 um die (route-6): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
+![Top level routed on the 309.10 x 257.04 um die (route-8): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
-**Status: not signed off.** Every level was rebuilt from its RTL in an
-empty build folder (route-7). The bank partition is signed off: SIGNOFF
-PASS with 28 checks passed, the same figures as route-4. The receive
-partition was built for the first time at its 104.76 x 143.64 um outline,
-with its clock gates kept where the placer put them and a placement
-density of 0.45: its route stops with two violations after 22 passes, and
-its sign-off run is OPEN with 24 checks passed (routing and DRC at those two
-spots, setup -39.1 ps on two endpoints, clock slew at the sequence table's
-registers). The top's power grid was redrawn from a drop model of its
-floorplan (9.2% to 2.0% in that model), and the top on the new partition
-views was globally routed with no overflow; its detailed route and sign-off
-were not reached, so the top's sign-off figures are still route-6's.
-Every miss stands in `signoff/pending`.
-Figures come from the runs named in the table and in `runs/runs.rst`,
-`runs/route_6.rst` and `runs/route_7.rst`.
+**Status: not signed off.** The partitions are route-7's, and the top was
+routed again on their views in route-8. The bank partition is signed off:
+SIGNOFF PASS with 28 checks passed. The receive partition's sign-off run
+is OPEN with 24 checks passed (routing and DRC at two spots, setup -39.1 ps
+on two endpoints, clock slew at the sequence table's registers). The top
+now has clock repeaters on its long tree wires and a global route of five
+congestion rounds, and its detailed route ends with no violation in seven
+passes. Its sign-off run passes IR drop, DRC and LVS for the first time
+(the VDD to VSS short came from an old receive GDS), and is OPEN on setup
+(-60.9 ps, 9 endpoints), hold (-9.0 ps, 15 endpoints), port skew and the
+slew at two clock gates' clock pins. Every miss stands in
+`signoff/pending`. Flat timing, idle power, the reset check and scan shift
+ran on the final netlists. Figures come from the runs named in the table
+and in `runs/runs.rst`, `runs/route_7.rst` and `runs/route_8.rst`.
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -49,18 +48,19 @@ The RTL is frozen (see below).
 | Receive utilization | 55% | 37.9% routed at 104.76 x 143.64 um; listed in `signoff/pending` | route-7, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
 | Receive route | no DRC violation | 2 after 22 passes (54 min, 7 threads), where the route stops; 2 deck markers at one of them | route-7 |
-| Top route | no DRC violation | 0 after seven passes (58 min, 8 threads), on route-4's receive views | route-6 |
+| Top route | no DRC violation | 0 after seven passes (33 min, 6 threads), on route-7's views | route-8 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-7 sign-off (as route-4) |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.17% | route-7 sign-off |
-| Static IR drop, top | 2.5% | VSS 8.51%, VDD 6.18% on the old grid (route-6 sign-off); the committed grid 1.7% (VSS), 2.0% (VDD) in a floorplan model without the top's cells (estimate) | route-6, route-7 |
+| Static IR drop, top | 2.5% | see the sign-off row below; the committed grid gave 1.7% (VSS) and 2.0% (VDD) in a floorplan model without the top's cells (estimate) | route-8 sign-off, route-7 |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
-| Scan shift | every chain | bank 2 chains, 3,797 flops (route-4); receive 2 chains, 4,057 flops (route-7) | `scripts/scan_shift.py` |
-| Top setup WNS, SS, func, placed | within about 59 ps | 0.0 ps (worst clk endpoint +33.9 ps) | route-3 scratch |
-| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0, top 0 (13.3%, on the committed grid) | route-7 |
+| Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-8 final netlists, `scripts/scan_shift.py` |
+| Top setup and hold, every mode and corner | not negative | setup -60.9 ps (9 endpoints, SS), hold -9.0 ps (15 endpoints, FF) | route-8 sign-off |
+| Flat timing, whole design | not negative | setup -63.1 ps (10 endpoints, slow, func, from `scan_in[8]` into `u_bank3`), hold -12.2 ps (304 endpoints, fast, func, the receive partition's fabric inputs); both shift corners met | route-8 final netlists, `scripts/flat_timing.tcl` |
+| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-7); top 2,882 after five rounds, left to the detailed route, which ends with none (route-8) | route-7, route-8 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine); 7.7 um east channel since the east strip | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% | bank 6.3%, receive 16.5%, routed | route-4, route-7 |
-| Idle standard-cell power | at most 15% of full load | 6.6% (estimate on trial-4 placements); every root gate closed and every SRAM disabled in the idle window | `scripts/idle_power.py --placement-estimate` |
+| Idle standard-cell power | at most 15% of full load | 11.8% (3.998 mW idle, 33.959 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-8 final netlists, `scripts/idle_power.py` |
 | Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: OPEN, 24 passed (routing, drc, slack, clocks open); top: FAIL, 21 passed (ir, drc, lvs, clocks, electrical, levels, record; slack open) on the old grid | route-7, route-6 |
 
 Figures that rest on the SRAMs' typical-only views or on placement
@@ -84,37 +84,45 @@ a reason from a report, a review or a failing test.
   its position leaves the sequence table's registers with clock slew up to
   215 ps against 60 ps, and the gate of 257 registers with a setup miss of
   39.1 ps on its enable. Its utilization is 37.9% against 55% (review
-  findings F8 to F10). The closure stage stalled on this partition, because
-  a pin that lost its access made it route the whole scan enable net again.
-- Top: the power grid is redrawn (M6 and M7 at 2.7 um, an M8 and M9 mesh at
-  6.25 um) from a drop model of the floorplan, 1.7% (VSS) and 2.0% (VDD)
-  at the partitions' own power without the top's cells; review findings
-  F11 to F15 cover it and the east strip. The top on route-7's partition
-  views was globally routed with no overflow (13.3% usage), but its repair
-  there started from -541 ps, behind a clock leaf buffer of 296 ps on a long
-  repair wire in the root gate's register tree, which comes first. Its
-  detailed route, the closure stage (`make close-cce_top`, which the bank's trial
-  passed) and its sign-off were not reached in this run, so the top's
-  sign-off figures in the table are route-6's, on the old grid and
-  route-4's receive views. Route-6 found hold misses at the fast corner,
-  port skew and one VDD to VSS short, which is not yet located and may
-  come from route-4's unfinished receive GDS (185 shorts of its own). Flat
-  timing, idle power and the reset check on the final netlists were not
-  run, and the ECO revision waits for a top that passes.
+  findings F8 to F10). A scratch build in route-8 split each small gate
+  into one copy for each group of its registers within 30 um, and left the
+  large gates where the tree builder put them: clock slew 52.8 ps with no
+  pin over the limit, and the gate enable met, but the root gate's enable
+  then missed setup by 62 ps and the route ended with 13 violations. It is
+  not in the committed flow (`runs/route_8.rst`).
+- Top: route-8 added clock repeaters where a tree branch drives loads
+  across a bank, and a global route of five congestion rounds, since 30
+  rounds sent nets that cross a bank round it (-569 ps before repair). Its
+  sign-off run is OPEN on setup (-60.9 ps, 9 endpoints), hold at the fast
+  corner (-9.0 ps, 15 endpoints), port skew (97.7 ps against 58.8 ps) and
+  the slew at two clock gates whose clock the gate balance takes from a
+  delay chain about 90 um away across `u_bank1`. The closure stage on
+  extracted parasitics (`make close-cce_top`) is not used: its incremental
+  global route took the repair's new nets round the banks through the
+  spine, and setup fell to -1,305 ps. Flat timing misses by 63.1 ps
+  (setup) and 12.2 ps (hold).
+- Every `make final-*` streams the partitions' GDS again, because the
+  flow's GDS rule has a phony prerequisite, and the new file's date makes
+  the top's `levels` check and the partitions' power at the top depend on a
+  partition sign-off run made after the last `make`, as `make signoff`
+  does. Note that `make -n` on these targets still runs their recursive
+  steps, copies included.
 - The ECO revision (`make eco-cce_top`, `signoff/cce_top_eco.toml`,
   `doc/eco.rst`) is scripted and was tried on the top's tree database (80
   status pins to the south edge, 0.69% of the top's cells added or moved).
   In that trial the sign-off command's `sdc` check held the fabric ports to
   the locked 530 ps even with the ECO configuration's 647 ps entry; the 647
-  ps reaches the timing through `FABRIC_DELAY` in the `func` mode.
+  ps reaches the timing through `FABRIC_DELAY` in the `func` mode. It was
+  not run on route-8's top.
 - The flow's own timing mode bounds `scan_en` to the ring clock's registers
   by the clock-crossing limit of one core period, which sign-off's modes do
   not see; in the partitions its repair reports about -220 ps there, to no
   effect. The top's SDC bounds `scan_en` from its pin instead.
 - The root clock gates' enables include busy flags without a reset, so a
-  four-state gate simulation from power-up keeps them unknown; the idle
-  power check starts its flops at zero. The four-state reset check on the
-  synthesized netlists passes (8 control outputs known after reset).
+  four-state gate simulation from power-up keeps them unknown, and the idle
+  power check starts its flops at zero. The four-state reset check passes
+  on the synthesized and on route-8's final netlists (8 control outputs
+  known after reset).
 - Five mutant survivors in the bank's draw change only clock-gate enables, a
   flag read twice inverted or a value that no user reads, which no port
   shows (`doc/verification.rst`). The idle power check holds those gates
@@ -136,7 +144,7 @@ Debian's `rumur`.
 | `make final-cce_bank`, `make final-cce_rx` | a partition through its clock tree, route and GDS |
 | `make abstract-cce_bank`, `make abstract-cce_rx` | a partition's LEF and its Liberty view a corner, from its routed database |
 | `make final-cce_top` | the top on the partitions' views through its clock tree, route and GDS |
-| `make close-cce_rx`, `make close-cce_top` | the closure stage on a routed level: repair with extracted parasitics and an incremental route; `final-*` runs it for these levels |
+| `make close-cce_top` (any level) | the closure stage on a routed level: repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS`, which route-8 left empty |
 | `make eco-cce_top` | the ECO revision, a script on the routed base top (`doc/eco.rst`) |
 | `make signoff` | every level from a clean checkout, `signoff run` on each, then `make checks` |
 | `make checks` | the own checks on the final databases: floorplan, scan shift, four-state reset, flat timing, idle power and gating |
