@@ -291,3 +291,62 @@ The worst flat setup path runs from ``scan_in[8]`` into ``u_bank3``'s
 first scan register, and the worst flat hold path from the fabric inputs
 into the receive partition's input registers. The idle power figure
 replaces route-4's placement estimate (6.6%).
+
+Top: sign-off
+-------------
+
+``signoff run signoff/cce_top.toml --record`` on the build with the flow's
+repair, after both partitions' runs had been made again on their current
+GDS:
+
+.. code-block:: none
+
+   PASS  ir           drop/VSS 1.731 % (at most 2.5), 12.1 mV at u_bank0 (51.933, 192.776)
+                      drop/VDD 2.01 % (at most 2.5), 14.1 mV at u_bank2 (52.125, 65.34)
+   PASS  power        each cce_bank counts with the 30.45 mW of its own run, each cce_rx with 26.02 mW
+   PASS  drc          deck ran 258 rules
+   PASS  lvs          7 of 7 items passed
+   OPEN  slack        setup/func/SS: -0.060946 ns, ...g_queue[1].u_queue.full_reg/QN to fst_ready_reg/D; 9 of 5356 endpoints miss
+                      hold/func/FF: -0.00904 ns, u_packer.u_cell_builder.incoming[89]_reg/QN to present[101]_reg/SI; 15 of 5335 endpoints miss
+   OPEN  electrical   slew/func/FF: 160 pins over; worst clock_gate_16/CLK 0.5273 ns (at most 0.32)
+   OPEN  clocks       port_skew/func/SS/clk: 0.097745 ns (at most 0.0588), u_packer.cells_in_flight[0]_reg/CLK; 14 of 314 port registers over
+   OPEN  levels       cce_rx: build/signoff/cce_rx/report.json says OPEN
+   figures: ... cell_area_um2=2572.6 wire_length_um=3.1642e+05 power_mw=150.68 setup_slack_ns=-0.060946 hold_slack_ns=-0.00904
+   SIGNOFF OPEN cce_top (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+The drop on the committed grid, 1.73% and 2.01% at 150.7 mW, is within
+0.01% of route-7's floorplan model. Against the first run without repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top sign-off
+     - Setup, SS
+     - Hold, FF
+     - Slew over 320 ps
+     - Port skew, SS
+   * - route-6 (old grid, route-4's receive views)
+     - -18.8 ps, 2 endpoints
+     - -49.1 ps, 160 endpoints
+     - 22 pins
+     - 108.8 ps
+   * - route-8, no repair after the global route
+     - -101.5 ps, 13 endpoints
+     - -78.7 ps, 331 endpoints
+     - 423 pins (SS)
+     - 91.8 ps
+   * - route-8, the flow's repair (committed)
+     - -60.9 ps, 9 endpoints
+     - -9.0 ps, 15 endpoints
+     - 144 pins (SS), 160 (FF)
+     - 97.7 ps
+
+The slew misses are now mostly the clock pins of the clock gates that the
+gate balance moved onto ``delaynet_16_clk``, whose driver stands in the
+east channel, about 90 um from the gates in the spine. The repeater step
+runs before the balance and does not see those moves.
+
+Not run in route-8: the ECO revision and its sign-off, and the receive
+partition's rebuild with the gate split.
+
+.. image:: cce_top_routed.png

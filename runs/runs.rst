@@ -509,3 +509,13 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 after seven passes (33 min, 6 threads)
      - not judged
      - ``route_8.rst``
+   * - route-8
+     - ``cce_top``
+     - sign-off of the committed build (OPEN, 25 passed)
+     - -60.9 at sign-off (9 endpoints)
+     - -169.5 at sign-off
+     - -9.0 at sign-off (15 endpoints, FF)
+     - not judged
+     - 0 (deck and router)
+     - 2,572.6 top cells
+     - ``route_8.rst``

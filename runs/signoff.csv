@@ -55,16 +55,16 @@ cce_top,bench_load_start_ns,6379.21
 cce_top,bench_release_to_beat_cycles,10
 cce_top,bench_rx_cell_interval_cycles,4.007
 cce_top,bench_saturated_grants,81
-cce_top,cell_area_um2,2513.49
+cce_top,cell_area_um2,2572.63
 cce_top,core_area_um2,78231.8
 cce_top,die_area_um2,79450
 cce_top,excepted_endpoints,120
 cce_top,exceptions,8
-cce_top,hold_slack_ns,-0.049149
+cce_top,hold_slack_ns,-0.00904
 cce_top,max_delays_ns,1.176
 cce_top,period_ns,1.176
-cce_top,power_mw,150.611
-cce_top,setup_slack_ns,-0.01875
+cce_top,power_mw,150.678
+cce_top,setup_slack_ns,-0.060946
 cce_top,synth_cells,13403
 cce_top,timed_endpoints,11606
-cce_top,wire_length_um,296874
+cce_top,wire_length_um,316419

@@ -51,7 +51,7 @@ The RTL is frozen (see below).
 | Top route | no DRC violation | 0 after seven passes (33 min, 6 threads), on route-7's views | route-8 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-7 sign-off (as route-4) |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.17% | route-7 sign-off |
-| Static IR drop, top | 2.5% | see the sign-off row below; the committed grid gave 1.7% (VSS) and 2.0% (VDD) in a floorplan model without the top's cells (estimate) | route-8 sign-off, route-7 |
+| Static IR drop, top | 2.5% | VSS 1.73%, VDD 2.01% at 150.7 mW, the partitions counted at their own runs' power | route-8 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
 | Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-8 final netlists, `scripts/scan_shift.py` |
 | Top setup and hold, every mode and corner | not negative | setup -60.9 ps (9 endpoints, SS), hold -9.0 ps (15 endpoints, FF) | route-8 sign-off |
@@ -59,9 +59,9 @@ The RTL is frozen (see below).
 | Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-7); top 2,882 after five rounds, left to the detailed route, which ends with none (route-8) | route-7, route-8 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine); 7.7 um east channel since the east strip | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3%, receive 16.5%, routed | route-4, route-7 |
+| SLVT share | at most 35% | bank 6.3%, receive 16.5%, top 16.5% (2,640 of 16,016 cells), routed | route-4, route-7, route-8 |
 | Idle standard-cell power | at most 15% of full load | 11.8% (3.998 mW idle, 33.959 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-8 final netlists, `scripts/idle_power.py` |
-| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: OPEN, 24 passed (routing, drc, slack, clocks open); top: FAIL, 21 passed (ir, drc, lvs, clocks, electrical, levels, record; slack open) on the old grid | route-7, route-6 |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: OPEN, 24 passed (routing, drc, slack, clocks open); top: OPEN, 25 passed (slack, clocks, electrical, levels open) | route-8 runs, on route-7's partitions |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
