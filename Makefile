@@ -114,10 +114,11 @@ $(addprefix final-,$(LEVELS)): final-%: place-%
 # The flow's last repair works on global-route parasitics. A level named
 # here is repaired once more on its routed database with extracted
 # parasitics, in a variant of its own that the flow's report and GDS steps
-# then finish, and that variant gives the level's final database. The top
-# left it in route-8: the stage's incremental global route took its new
-# buffers' nets round the banks through the spine, where M6 over the banks
-# was full, and setup went from -101.5 ps to -1,305 ps.
+# then finish, and that variant gives the level's final database. No level
+# uses it yet. Its incremental route now takes the router's capacity as
+# unlimited, since in route-8 it sent the new nets round the banks, and on
+# route-8's top it then routed 148 new cells with no detour; route-9's top
+# is signed off without it (runs/route_9.rst).
 CLOSED_LEVELS =
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \

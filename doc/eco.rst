@@ -28,37 +28,76 @@ The script
 The procedures of the round are in ``flow/common/eco.tcl``.
 
 1. Fill is removed and the incremental global route opened. The status
-   pins go on M5 along the south edge below the 12 um channel between
+   pins go on M5 along the south edge below the channel between
    ``u_bank3`` and ``u_rx``, whose west edge holds the partition's own
    ``esq_*`` pins. The channel's edges and its M5 straps are found in the
-   database, and the pins take the widest pitch that fits (0.144 um on the
-   placed top). They are ordered by the height of the partition pins, from
-   east to west, so that the wires turn down the channel without crossing.
+   database. The pins are spread evenly over the free slots of the widest
+   pitch that holds all 80. Since the east strip, the channel is 7.7 um
+   wide and holds 74 slots at 0.096 um, so on route-8's top the pins stand
+   on M5 tracks 0.048 or 0.096 um apart, from 191.388 to 198.828 um. They
+   are ordered by the height of the partition pins, from east to west, so
+   that the wires turn down the channel without crossing.
 2. Each status port met ``u_rx`` through its port buffer at the west pin
-   and repeaters across the lower banks, one in the spine on the placed
-   top. The repeaters are removed, each partition pin joins its port
-   buffer's inner net, and the 80 port buffers move beside the new pins. With every other cell LOCKED, the placer
-   legalizes them, and the first incremental route closes.
-3. A second incremental route is opened and parasitics are estimated from
-   the global routes. The resizer works behind dont_touch on all else:
-   slew and load on the status route alone, setup on the cells between the
-   fabric ports and their first register or partition pin, and hold
-   wherever it fails, with only the clock nets held, since hold buffers
-   stand before register and clock gate inputs. No buffer is removed, no
-   register is resized, and no clock net or clock cell is touched.
-4. The new and resized cells are legalized with all others LOCKED and
+   and repeaters across the lower banks (84 on route-8's top). The
+   repeaters are removed, each partition pin joins its port buffer's inner
+   net, and the 80 port buffers move beside the new pins. With every other
+   cell LOCKED, the placer legalizes them, and the first incremental route
+   closes.
+3. The routed base is extracted in a session of its own, and its SPEF is
+   read for each corner, so that the repair sees the timing that sign-off
+   sees. The nets that the ECO changes are estimated from their global
+   routes. An estimate from global routes alone is wrong here: after the
+   first round's incremental route it covered only that round's nets, and
+   the rest of the top, its clock tree included, read as bare pins (351
+   hold misses down to -95 ps, against sign-off's 15 down to -9 ps).
+4. The resizer works behind dont_touch on all else: slew and load on the
+   status route alone, then hold wherever it fails, with only the clock
+   nets held, since hold buffers stand before register and clock gate
+   inputs. Hold buffers are capped at what the 2% share leaves, less forty
+   for the passes that follow. Setup is repaired next, on the cells between
+   the fabric ports and their first register or partition pin. For that
+   repair every setup path that neither starts at a fabric input nor ends
+   at a fabric output is cut, clock gate enables included, because the
+   base's own misses outside the scope, as the worst endpoints, ended it
+   with the fabric paths short. The SDC is written before the cuts, which
+   stay in the session. No buffer is removed, no register is resized, and
+   no clock net or clock cell is touched.
+5. A fabric path still within 10 ps of a miss can pass a gate at its
+   largest size that drives several loads, which the resizer fails to
+   buffer. On route-8's top the AOI21x1 ahead of the enables of
+   ``clock_gate_35`` to ``clock_gate_37`` had a slew of 85 ps, and
+   ``clock_gate_37/ENA`` missed setup by 4.9 ps at sign-off. The gate on
+   such a path with the slowest output and more than one load is copied,
+   and the copy drives the path's load alone. Each endpoint is split once,
+   eight at most.
+6. Hold is repaired once more, within the share less five. The setup
+   repair speeds paths that the first hold repair had left with little
+   slack: without this pass, ``ftx_ready`` to ``ftx_data[65]_reg`` missed
+   hold by 6.9 ps at SS and ``ftx_valid_reg`` to
+   ``u_packer.cells_in_flight[1]_reg`` by 4.2 ps at FF. The setup cuts still
+   stand in this pass, so a cut register-to-register path through a new
+   hold buffer is not checked for setup here. Sign-off checks it.
+7. The new and resized cells are legalized with all others LOCKED and
    PLACED again after it. ``scripts/eco_cells.py`` counts the placed ECO
    against the base before the long route and stops the run if it fails.
-5. The wires of every net whose pins changed or moved, or that has a new,
+8. The wires of every net whose pins changed or moved, or that has a new,
    moved or resized cell, are destroyed. Global and detailed routes follow.
    An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
    without access point) on a net that it was not given; the wires of the
    nets named are then destroyed too and the route run again, at most three
    times. Fill and the supply connections follow, and the result is written
    as the variant's ``6_1_fill.odb``.
-6. The flow's own steps finish it (``do-6_report do-gds``), and the target
+9. The flow's own steps finish it (``do-6_report do-gds``), and the target
    copies ``final.odb``, ``final.gds`` and the base's synthesis netlist,
    which the ECO shares, into ``build/cce_top_eco``.
+
+The base's scan enable nets stand at the slew limit at FF, and the ECO's
+routes nearby can take a pin of them just over it (0.01 and 0.11 ps on two
+``queue_entry`` scan enables of ``u_packer``, from 0.1 fF more wire). They
+are not repaired here. The resizer builds its trees from the session's
+global routes, which do not reach the pins of unchanged nets, and
+``repair_design`` on the wide unchanged nets stopped with RSZ-0074 ("found
+route to 1 pins, expected 43").
 
 Cell count
 ----------

@@ -317,9 +317,21 @@ balanced.
 The tree builder also balances the top's own registers against the
 partitions' latest registers rather than the top's mean: the ungated
 registers came about 170 ps after the mean, and the root gate's enable,
-launched from them, missed setup. Before the partition pins are set, each
-register subtree and clock gate of the top whose registers come more than
-25 ps after the mean takes its clock from further up its delay chain.
+launched from them, missed setup. Before the partition pins are set, every
+clock gate and every tree buffer above the leaves roots a subtree, taken
+from the root down. A subtree whose registers come more than 25 ps after the
+mean takes its clock from further up its chain, and one whose registers
+come more than 25 ps before it takes delay buffers. A move that does not
+bring its own registers at least half the expected saving earlier is taken
+back, because the new net's load slows every other subtree on it. After
+these rounds the repeater step runs again for ``clk``, and the rounds once
+more, with the repeaters as roots.
+
+The top's tree stage estimates clock wires at 30 ohm/um and 0.17 fF/um,
+which meet the extraction of the routed clock nets within 15 ps (RMS) over
+the top's registers. The M5 values that the partitions use read the top's
+registers 59 ps early on average and up to 133 ps early on the longest
+branches.
 
 Scan uses ``SDFHx1`` flops, swapped at the floorplan and stitched in
 placement order at global placement. Once the clock tree is built, each

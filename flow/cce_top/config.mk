@@ -51,6 +51,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cce_top/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/legalize.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cce_top/pre_cts.tcl
 export PARTITION_CLOCK_TCL = $(PROJECT_ROOT)/flow/cce_top/partition_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cce_top/post_cts.tcl
 

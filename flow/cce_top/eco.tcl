@@ -53,10 +53,12 @@ global_route -start_incremental
 # STATUS PINS
 # The received status words leave the south edge below the channel between
 # the receive partition and the bank west of it, the edge nearest to the
-# partition's own esq_* pins. They stand on M5 at the widest pitch that fits
-# the channel, off its supply straps, and in the order of the partition's
-# pins from the bottom up, taken from east to west, so that their wires turn
-# down the channel without crossing.
+# partition's own esq_* pins. They stand on M5 off the channel's supply
+# straps, spread evenly over the slots of the widest pitch that holds them
+# all, and in the order of the partition's pins from the bottom up, taken
+# from east to west, so that their wires turn down the channel without
+# crossing. The east strip left the channel 7.7 um wide, which holds 74
+# slots at 0.096 um, so the last resort is every free M5 track.
 set rx [lindex [macros_of cce_rx] 0]
 set rx_box [$rx getBBox]
 set status_ports [ports_matching {esq_valid esq_ready esq_entry*}]
@@ -108,7 +110,7 @@ proc south_slots { west east pitch straps } {
 }
 
 set slots {}
-foreach pitch {0.192 0.144 0.096} {
+foreach pitch {0.192 0.144 0.096 0.048} {
   set slots [south_slots [expr { $channel_west + $clearance }] [expr { $channel_east - $clearance }] \
     [dbu $pitch] $straps]
   if { [llength $slots] >= [llength $status_ports] } {
@@ -119,8 +121,13 @@ if { [llength $slots] < [llength $status_ports] } {
   utl::error FLW 981 "The channel south of [$rx getName] holds [llength $slots] of\
     [llength $status_ports] status pins."
 }
-set first [expr { ([llength $slots] - [llength $status_ports]) / 2 }]
-set slots [lreverse [lrange $slots $first [expr { $first + [llength $status_ports] - 1 }]]]
+set count [llength $status_ports]
+set spread {}
+for { set i 0 } { $i < $count } { incr i } {
+  set index [expr { $count == 1 ? [llength $slots] / 2 : round(double($i) * ([llength $slots] - 1) / ($count - 1)) }]
+  lappend spread [lindex $slots $index]
+}
+set slots [lreverse $spread]
 
 set by_height {}
 foreach name $status_ports {
@@ -234,12 +241,42 @@ eco_legalize $cell_record
 global_route -end_incremental
 
 # SECOND ROUND
-# The base's guides and the first round's routes give every net's
-# parasitics, and the resizer estimates the nets that it changes from their
-# new global routes. The SDC is read once they are known, so that the
-# reference register for the port budgets is taken from the routed tree.
+# The routed base is timed on its own extraction, as at sign-off, and only
+# the nets that the ECO changes are estimated from their global routes. The
+# database's guides serve the first estimate of a session alone: after the
+# first round's incremental route, an estimate from global routes covered
+# only that round's nets, and the rest of the top, its clock tree included,
+# read as bare pins (351 hold misses down to -95 ps, against sign-off's 15
+# down to -9 ps).
+proc estimate_nets { nets } {
+  foreach net $nets {
+    set sta_net [sta::find_net [$net getName]]
+    if { $sta_net != "NULL" } {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+}
+
+file mkdir $::env(OBJECTS_DIR)
+set base_spef $::env(OBJECTS_DIR)/eco_base.spef
+extract_in_own_session $::env(RESULTS_DIR)/eco_base.odb $base_spef
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# The base's SPEF names the removed repeaters and their nets, which are
+# gone. The nets that the first round changed are estimated again after it.
+suppress_message STA 1648
+suppress_message STA 1650
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base_spef
+}
+unsuppress_message STA 1648
+unsuppress_message STA 1650
+estimate_nets [eco_nets_to_route $cell_record $net_record]
+report_parasitic_annotation
+
+# The SDC is read once the parasitics are known, so that the reference
+# register for the port budgets is taken from the routed tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
@@ -330,19 +367,194 @@ proc clock_nets { } {
 set held [eco_hold_outside $port_buffers [signal_nets $port_buffers]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 eco_release $held
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 
+# Hold buffers are capped at what the 2% share leaves, less forty for the
+# passes below, since the base's own misses at the fast corner would
+# otherwise take them all. Resized cells do not count against the share.
+proc share_left { record } {
+  set used 0
+  foreach inst [eco_changed_cells $record] {
+    set name [$inst getName]
+    if { ![dict exists $record $name] \
+      || [lrange [dict get $record $name] 1 end] != [lrange [eco_cell_state $inst] 1 end] } {
+      incr used
+    }
+  }
+  return [expr { int(0.02 * [dict size $record]) - $used }]
+}
+
+proc repair_hold { count } {
+  set percent [expr { max(0.0, 100.0 * $count / [llength [[ord::get_db_block] getInsts]]) }]
+  utl::info FLW 993 "Hold repair may add $count buffers ([format %.3f $percent]%)."
+  if { $count <= 0 } {
+    return
+  }
+  set held [eco_hold [clock_nets]]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $percent -verbose
+  eco_release $held
+}
+
+repair_hold [expr { [share_left $cell_record] - 40 }]
+
+# Setup paths that neither start at a fabric input nor end at a fabric
+# output are cut for the fabric repair, which therefore comes after the SDC
+# has been written. The base's own misses (fst_ready_reg, -60.9 ps, and the
+# root clock gate's enable, -46.9 ps) lie outside the repair's scope, and as
+# the worst endpoints they ended it with the fabric paths short of the 20 ps
+# margin. Removing the cuts again (unset_path_exceptions) had not ended
+# after six minutes on the top.
+proc outside_fabric_paths { } {
+  set other_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![string match {f[tr]x_*} [get_full_name $port]] } {
+      lappend other_inputs $port
+    }
+  }
+  set other_outputs {}
+  foreach port [all_outputs] {
+    if { ![string match {f[tr]x_*} [get_full_name $port]] } {
+      lappend other_outputs $port
+    }
+  }
+  set partitions [get_cells {u_bank* u_rx}]
+  set gates [get_cells * -filter "ref_name =~ ICG*"]
+  set launch [concat [all_registers -clock_pins] \
+    [get_pins -quiet -of_objects $partitions -filter "name == clk || name == ring_clk"]]
+  set capture [concat [all_registers -data_pins] \
+    [get_pins -of_objects $partitions -filter "direction == input && name != clk && name != ring_clk"] \
+    [get_pins -quiet -of_objects $gates -filter "direction == input && name != CLK"]]
+  return [list [list -from $launch -to $capture] [list -from $launch -to $other_outputs] \
+    [list -from $other_inputs]]
+}
+
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 set scope_cells [lsort -unique [concat [port_cone {ftx_* frx_*}] $port_buffers]]
 set held [eco_hold_outside $scope_cells [signal_nets $scope_cells]]
+set cuts [outside_fabric_paths]
+foreach cut $cuts {
+  set_false_path -setup {*}$cut
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -verbose
 eco_release $held
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 
-set held [eco_hold [clock_nets]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco_release $held
+# SPLIT DRIVERS
+# A fabric path that the repair leaves short can pass a gate at its largest
+# size that drives several loads, whose net the resizer fails to buffer
+# (RSZ-0075): on route-8's top, the AOI21x1 ahead of three clock gate
+# enables, with an 85 ps slew. The gate with the slowest output on the path is
+# copied, and the copy drives the path's load alone. Each endpoint is split
+# once, and the cuts above keep the search to fabric paths.
+proc fabric_path_ends { margin } {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set pins [[$end path] pins]
+    if { [string match {f[tr]x_*} [get_full_name [lindex $pins end]]] \
+      || [string match {f[tr]x_*} [get_full_name [lindex $pins 0]]] } {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
+proc split_driver { end name } {
+  set block [ord::get_db_block]
+  set pins [[$end path] pins]
+  set best 0
+  set best_slew 0.0
+  for { set i 1 } { $i < [llength $pins] } { incr i } {
+    set pin [lindex $pins $i]
+    set load [lindex $pins [expr { $i - 1 }]]
+    if { [$pin is_top_level_port] || [$load is_top_level_port] || [get_property $pin direction] != "output" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] || [is_clock_cell $inst] } {
+      continue
+    }
+    set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 3 } {
+      continue
+    }
+    if { [get_property $pin slew_max] > $best_slew } {
+      set best $i
+      set best_slew [get_property $pin slew_max]
+    }
+  }
+  if { $best == 0 } {
+    return 0
+  }
+
+  set pin [lindex $pins $best]
+  set load [lindex $pins [expr { $best - 1 }]]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set output [lindex [split [get_full_name $pin] /] end]
+  set load_iterm [[sta::sta_to_db_inst [$load instance]] findITerm [lindex [split [get_full_name $load] /] end]]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set nets [list [[$inst findITerm $output] getNet]]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      lappend nets [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  [$copy findITerm $output] connect $copy_net
+  $load_iterm disconnect
+  $load_iterm connect $copy_net
+  lappend nets $copy_net
+  $copy setOrient [$inst getOrient]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  estimate_nets $nets
+  utl::info FLW 977 [format "%s: %s copied as %s for %s (%.1f ps slew, %.1f ps slack)." \
+    [get_full_name [$end pin]] [$inst getName] $name [get_full_name $load] $best_slew \
+    [get_property [$end pin] slack_max]]
+  return 1
+}
+
+set split_ends [dict create]
+set splits 0
+while { $splits < 8 } {
+  set found 0
+  foreach end [fabric_path_ends [expr { $::env(SETUP_SLACK_MARGIN) / 2.0 }]] {
+    set endpoint [get_full_name [$end pin]]
+    if { ![dict exists $split_ends $endpoint] } {
+      dict set split_ends $endpoint [$end pin]
+      set name split_$splits
+      while { [$block findInst $name] != "NULL" } {
+        append name _
+      }
+      if { [split_driver $end $name] } {
+        incr splits
+        set found 1
+        break
+      }
+    }
+  }
+  if { !$found } {
+    break
+  }
+}
+dict for { endpoint pin } $split_ends {
+  utl::info FLW 978 [format "%s after the splits: %.1f ps." $endpoint [get_property $pin slack_max]]
+}
+
+# LAST HOLD REPAIR
+# The fabric setup repair speeds paths that the hold repair above had
+# left with little slack (ftx_ready to ftx_data[65]_reg, -6.9 ps at SS
+# after the route). Hold buffers are added again, within the share less
+# five for legalization. The setup cuts still stand here, so a cut path
+# through a new hold buffer is not checked for setup until sign-off.
+repair_hold [expr { [share_left $cell_record] - 5 }]
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 
 # LEGALIZATION
 eco_legalize $cell_record
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 report_ports "Fabric ports at $::env(FABRIC_DELAY) ps, after repair" {ftx_* frx_*}
 report_ports "Status ports on the south edge, after repair" {esq_*}
 
@@ -362,4 +574,3 @@ eco_unroute [eco_nets_to_route $cell_record $net_record]
 eco_route
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 set ::clock_buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set ::partition_halo [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
 set arrival_tolerance 10.0
-set buffer_step 25.0                                   ;# a BUFx24 stage at the slow corner
+set ::buffer_step 25.0                                 ;# a BUFx24 stage at the slow corner
+set buffer_step $::buffer_step
 
 proc partition_mean { master clock } {
   set path $::env(PROJECT_ROOT)/build/$master/${master}_slow.clock
@@ -161,13 +162,15 @@ proc remove_unloaded { net } {
 # latest registers, not against the top's own mean. In route-5 the 216
 # ungated registers came 345 ps after the mean of the top's registers and
 # the root gate's own registers 89 ps after it, and the root gate's enable,
-# launched from those registers, missed setup by 85 ps. Each subtree root
-# (a clock gate, or the tree builder's register buffer clkbuf_regs_*) whose
-# registers come more than GATE_SKEW_PS after the mean takes its clock from
-# further up its buffer chain, and a root of port registers whatever comes
-# after the mean, until they are PORT_GATE_LEAD_PS ahead of it as at the
-# partitions: the first run left the event input registers 109 ps after the
-# mean. Moving a group changes the mean, so this runs in rounds.
+# launched from those registers, missed setup by 85 ps. In route-8, with
+# only the clock gates and the register buffers moved, the routed top's
+# registers still spread from 765 to 994 ps (5th to 95th percentile) and
+# port registers stood 98 ps off the mean. Each subtree root whose registers
+# come late takes its clock from further up its buffer chain, and one whose
+# registers come early takes delay buffers, until they are within
+# GATE_SKEW_PS of the mean, or PORT_GATE_LEAD_PS ahead of it for port
+# registers as at the partitions. Moving a group changes the mean, so this
+# runs in rounds.
 proc registers_below { net } {
   set registers {}
   set pending [list $net]
@@ -192,87 +195,165 @@ proc registers_below { net } {
   return $registers
 }
 
-# Register buffers come first, since a gate taken earlier also leaves its
-# enable less time.
+# Every clock gate and every tree buffer that drives registers of clk
+# through buffers alone roots a subtree, taken in the order of its clock
+# arrival, so that a branch moves before its leaves.
 proc subtree_roots { } {
-  set buffers {}
-  set gates {}
+  set roots {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      lappend gates [list $inst CLK GCLK]
-    } elseif { [string match clkbuf_regs_*_clk [$inst getName]] } {
-      lappend buffers [list $inst A Y]
-    }
-  }
-  return [concat $buffers $gates]
-}
-
-set port_registers [dict create]
-foreach pin [port_register_pins] {
-  dict set port_registers $pin 1
-}
-for { set round 0 } { $round < 3 } { incr round } {
-  set mean [mean_clock_arrival clk slow]
-  set moves 0
-  foreach root [subtree_roots] {
-    lassign $root inst input output
-    set clock_pin [$inst findITerm $input]
-    set net [$clock_pin getNet]
-    set registers [registers_below [[$inst findITerm $output] getNet]]
-    if { $net == "NULL" || [llength $registers] == 0 } {
-      continue
-    }
-    set sum 0.0
-    foreach pin $registers {
-      set sum [expr { $sum + [slow_arrival $pin] }]
-    }
-    set excess [expr { $sum / [llength $registers] - $mean }]
-    set on_port 0
-    foreach pin $registers {
-      if { [dict exists $port_registers $pin] } {
-        set on_port 1
-      }
-    }
-    if { $on_port } {
-      if { $excess <= 0.0 } {
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set root [list [$inst getName] CLK GCLK]
+    } elseif { [string match BUF* $master] && ![regexp {^(partition_clock_|sram_clock_buffer_|clkbuf_leaf_)} [$inst getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" || [$output getSigType] != "CLOCK" } {
         continue
       }
-      set excess [expr { $excess + $::env(PORT_GATE_LEAD_PS) }]
-    } elseif { $excess <= $::env(GATE_SKEW_PS) } {
+      set root [list [$inst getName] A Y]
+    } else {
       continue
     }
-    set start [slow_arrival "[$inst getName]/$input"]
-    set target $net
-    while { 1 } {
-      set driver [driver_of $target]
-      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-        break
-      }
-      set above [[[$driver getInst] findITerm A] getNet]
-      set above_driver [driver_of $above]
-      if { $above_driver == "NULL" } {
-        break
-      }
-      set saving [expr { $start - [slow_arrival "[[$above_driver getInst] getName]/[[$above_driver getMTerm] getName]"] }]
-      if { $saving > $excess } {
-        break
-      }
-      set target $above
-    }
-    if { $target == $net } {
-      continue
-    }
-    $clock_pin connect $target
-    remove_unloaded $net
-    estimate_parasitics -placement
-    utl::info FLW 997 [format "%s: %d registers %.0f ps after the mean, clock taken %.0f ps earlier from %s." \
-      [$inst getName] [llength $registers] $excess [expr { $start - [slow_arrival "[$inst getName]/$input"] }] [$target getName]]
-    incr moves
+    lappend roots [list [slow_arrival "[$inst getName]/[lindex $root 1]"] $root]
   }
-  if { $moves == 0 } {
-    break
+  return [lmap entry [lsort -real -index 0 $roots] { lindex $entry 1 }]
+}
+
+proc core_registers { registers } {
+  set core {}
+  foreach pin $registers {
+    set clocks [get_property [get_pins $pin] clocks]
+    if { [llength $clocks] > 0 && [get_full_name [lindex $clocks 0]] == "clk" } {
+      lappend core $pin
+    }
+  }
+  return $core
+}
+
+set ::port_registers [dict create]
+foreach pin [port_register_pins] {
+  dict set ::port_registers $pin 1
+}
+
+# A root whose registers come more than GATE_SKEW_PS after the mean takes
+# its clock further up the tree, and one whose registers come more than
+# GATE_SKEW_PS before it takes delay buffers in front (a BUFx24 stage is
+# about buffer_step). Port registers aim PORT_GATE_LEAD_PS ahead of the
+# mean.
+set ::delay_buffers 0
+proc balance_subtrees { } {
+  for { set round 0 } { $round < 3 } { incr round } {
+    set mean [mean_clock_arrival clk slow]
+    set moves 0
+    foreach root [subtree_roots] {
+      lassign $root inst input output
+      # A repeater moved up the tree can leave another without loads, and
+      # that one is gone by its turn.
+      if { [[ord::get_db_block] findInst $inst] == "NULL" } {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $inst]
+      set clock_pin [$inst findITerm $input]
+      set net [$clock_pin getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      set registers [core_registers [registers_below [[$inst findITerm $output] getNet]]]
+      if { [llength $registers] == 0 } {
+        continue
+      }
+      set sum 0.0
+      set on_port 0
+      foreach pin $registers {
+        set sum [expr { $sum + [slow_arrival $pin] }]
+        if { [dict exists $::port_registers $pin] } {
+          set on_port 1
+        }
+      }
+      set excess [expr { $sum / [llength $registers] - $mean }]
+      if { $on_port } {
+        set excess [expr { $excess + $::env(PORT_GATE_LEAD_PS) }]
+      }
+
+      if { $excess < -$::env(GATE_SKEW_PS) } {
+        set stages [expr { int(round(-$excess / $::buffer_step)) }]
+        set location [$inst getLocation]
+        for { set stage 0 } { $stage < $stages } { incr stage } {
+          lassign [place_clock_buffer "clock_delay_$::delay_buffers" $net {*}$location] buffer net
+          incr ::delay_buffers
+        }
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        utl::info FLW 998 [format "%s: %d registers %.0f ps early, %d delay buffers added." \
+          [$inst getName] [llength $registers] [expr { -$excess }] $stages]
+        incr moves
+        continue
+      }
+      if { $excess <= $::env(GATE_SKEW_PS) && !($on_port && $excess > 0.0) } {
+        continue
+      }
+
+      set start [slow_arrival "[$inst getName]/$input"]
+      set target $net
+      while { 1 } {
+        set driver [driver_of $target]
+        if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+          break
+        }
+        set above [[[$driver getInst] findITerm A] getNet]
+        set above_driver [driver_of $above]
+        if { $above_driver == "NULL" } {
+          break
+        }
+        set saving [expr { $start - [slow_arrival "[[$above_driver getInst] getName]/[[$above_driver getMTerm] getName]"] }]
+        if { $saving > $excess } {
+          break
+        }
+        set target $above
+      }
+      if { $target == $net } {
+        continue
+      }
+      # The new net's extra load slows every other subtree on it, so a move
+      # that does not bring its own registers at least half the expected
+      # saving earlier is taken back.
+      set planned [expr { $start - [slow_arrival "[[[driver_of $target] getInst] getName]/[[[driver_of $target] getMTerm] getName]"] }]
+      $clock_pin connect $target
+      estimate_parasitics -placement
+      set after 0.0
+      foreach pin $registers {
+        set after [expr { $after + [slow_arrival $pin] }]
+      }
+      set gained [expr { ($sum - $after) / [llength $registers] }]
+      if { $gained < 0.5 * $planned } {
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        continue
+      }
+      remove_unloaded $net
+      utl::info FLW 997 [format "%s: %d registers %.0f ps after the mean, clock taken %.0f ps earlier from %s." \
+        [$inst getName] [llength $registers] $excess $gained [$target getName]]
+      incr moves
+    }
+    if { $moves == 0 } {
+      break
+    }
   }
 }
+
+balance_subtrees
+
+# A subtree taken from far up the tree can be left on a net whose driver
+# stands across a bank: in route-8 sixteen clock gates in the spine took
+# their clock from a delay buffer in the east channel, about 140 um of wire,
+# with 490 ps of slew at their clock pins and their registers 160 ps after
+# the mean once routed. Such groups get repeaters as after the tree, and the
+# repeaters then move up the tree as subtree roots of their own. The ring
+# clock's tree is left as built: a second repeater on its branch to u_bank2
+# and u_bank3 took their ring clock pins 150 ps later, and the scan inputs
+# from the ports missed hold by 27 ps at the global route.
+add_clock_repeaters clk
+estimate_parasitics -placement
+balance_subtrees
 
 # PARTITION PINS
 # A partition input that comes straight from a top port, through its port

@@ -6,98 +6,112 @@
 # late. The loads of each tree net are grouped by channel (a gap of more than
 # 30 um in x starts a new group), and a group of two or more loads whose
 # middle lies more than 40 um from the driver gets a repeater at its load
-# nearest that middle. This runs before any clock gate is balanced.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set repeater_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-set repeater_distance [expr { 40 * $dbu }]
-set group_gap [expr { 30 * $dbu }]
-
+# nearest that middle. This runs before any clock gate is balanced, and
+# again for clk after the top's subtrees are balanced (partition_clocks.tcl).
 proc pin_center { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-set tree_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] == "CLOCK" } {
-    lappend tree_nets $net
-  }
-}
+set ::clock_repeaters 0
+proc add_clock_repeaters { { clock_name "" } } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+  set repeater_distance [expr { 40 * $dbu }]
+  set group_gap [expr { 30 * $dbu }]
 
-set repeaters 0
-foreach net $tree_nets {
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lassign [pin_center $iterm] x y
-      lappend loads [list $iterm $x $y]
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "CLOCK" } {
+      lappend tree_nets $net
     }
   }
-  if { $driver == "NULL" || [llength $loads] < 2 } {
-    continue
-  }
-  lassign [pin_center $driver] driver_x driver_y
 
-  set groups {}
-  set group {}
-  set last_x {}
-  foreach load [lsort -integer -index 1 $loads] {
-    set x [lindex $load 1]
-    if { $last_x != {} && $x - $last_x > $group_gap } {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $load
-    set last_x $x
-  }
-  lappend groups $group
-
-  foreach group $groups {
-    if { [llength $group] < 2 } {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set middle_x [expr { $sum_x / [llength $group] }]
-    set middle_y [expr { $sum_y / [llength $group] }]
-    if { abs($middle_x - $driver_x) + abs($middle_y - $driver_y) <= $repeater_distance } {
-      continue
-    }
-    set nearest {}
-    foreach load $group {
-      set distance [expr { abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y) }]
-      if { $nearest == {} || $distance < [lindex $nearest 1] } {
-        set nearest [list [lindex $load 0] $distance]
+  set added 0
+  foreach net $tree_nets {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lassign [pin_center $iterm] x y
+        lappend loads [list $iterm $x $y]
       }
     }
-    lassign [[[lindex $nearest 0] getInst] getLocation] x y
-
-    set repeater [odb::dbInst_create $block $repeater_master "clock_repeater_$repeaters"]
-    set output [odb::dbNet_create $block "clock_repeater_${repeaters}_net"]
-    $output setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $output
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $output
+    if { $driver == "NULL" || [llength $loads] < 2 } {
+      continue
     }
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus PLACED
-    utl::info FLW 947 [format "%s: %d loads %.0f um from the driver take a repeater at (%.1f, %.1f)." \
-      [$net getName] [llength $group] [expr { double(abs($middle_x - $driver_x) + abs($middle_y - $driver_y)) / $dbu }] \
-      [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-    incr repeaters
+    if { $clock_name != "" } {
+      set clocks [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clocks]
+      if { [lsearch -exact [lmap clock $clocks { get_full_name $clock }] $clock_name] < 0 } {
+        continue
+      }
+    }
+    lassign [pin_center $driver] driver_x driver_y
+
+    set groups {}
+    set group {}
+    set last_x {}
+    foreach load [lsort -integer -index 1 $loads] {
+      set x [lindex $load 1]
+      if { $last_x != {} && $x - $last_x > $group_gap } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+      set last_x $x
+    }
+    lappend groups $group
+
+    foreach group $groups {
+      if { [llength $group] < 2 } {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set middle_x [expr { $sum_x / [llength $group] }]
+      set middle_y [expr { $sum_y / [llength $group] }]
+      if { abs($middle_x - $driver_x) + abs($middle_y - $driver_y) <= $repeater_distance } {
+        continue
+      }
+      set nearest {}
+      foreach load $group {
+        set distance [expr { abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y) }]
+        if { $nearest == {} || $distance < [lindex $nearest 1] } {
+          set nearest [list [lindex $load 0] $distance]
+        }
+      }
+      lassign [[[lindex $nearest 0] getInst] getLocation] x y
+
+      set name "clock_repeater_$::clock_repeaters"
+      set repeater [odb::dbInst_create $block $repeater_master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      utl::info FLW 947 [format "%s: %d loads %.0f um from the driver take a repeater at (%.1f, %.1f)." \
+        [$net getName] [llength $group] [expr { double(abs($middle_x - $driver_x) + abs($middle_y - $driver_y)) / $dbu }] \
+        [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      incr ::clock_repeaters
+      incr added
+    }
   }
+  utl::info FLW 948 "$added clock repeaters added."
 }
-utl::info FLW 948 "$repeaters clock repeaters added."
+
+add_clock_repeaters
 
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl

@@ -68,36 +68,8 @@ set frozen [frozen_state]
 # The platform's extraction rules hold one process corner, so one SPEF
 # serves every timing corner. It is read for each corner by name, because
 # read once without a corner it left the fast corner's hold 6 ps off
-# sign-off's.
-#
-# Extraction rewrites every wire that it reads in its own order, and drops
-# pieces that the detailed router needs: on the top, the router then found
-# 375,000 violations and broken routes on nets that no repair had touched.
-# Each database is therefore extracted in a session of its own.
-proc extract_in_own_session { odb spef } {
-  set commands {
-    if { [catch {
-      source $::env(SCRIPTS_DIR)/load.tcl
-      source_env_var_if_exists PLATFORM_TCL
-      source $::env(SCRIPTS_DIR)/read_liberty.tcl
-      read_db @odb@
-      source $::env(PLATFORM_DIR)/setRC.tcl
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $::env(RCX_RULES)
-      write_spef @spef@
-    } message] } {
-      puts "Error: $message"
-      exit 1
-    }
-    exit
-  }
-  set commands [string map [list @odb@ $odb @spef@ $spef] $commands]
-  if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) << $commands \
-    >@ stdout 2>@ stderr } message] } {
-    utl::error FLW 1020 "Extraction of [file tail $odb] failed: $message"
-  }
-}
-
+# sign-off's. Each database is extracted in a session of its own
+# (extract_in_own_session in eco.tcl).
 proc unannotated_drivers { corner } {
   set scene [sta::find_scene $corner]
   set missing 0
@@ -135,7 +107,15 @@ proc report_slacks { title } {
 
 extract_in_own_session $::env(RESULTS_DIR)/close_base.odb $::env(OBJECTS_DIR)/close_base.spef
 remove_fillers
-global_route -start_incremental
+
+# The incremental route sees the routed wires as its usage, and over a bank
+# only M6 and M7 are free, where the global route had left overflow that
+# the detailed router cleared. In route-8 it sent the repair's new nets
+# round the banks through the spine (setup -1,305 ps after routing). The
+# routed design's capacity is taken as unlimited here, so that new nets take
+# their direct path, and the detailed router finds the tracks.
+set ::incremental_route_args {-infinite_cap}
+global_route -start_incremental {*}$::incremental_route_args
 read_parasitics $::env(OBJECTS_DIR)/close_base.spef
 
 # The level's SDC takes its reference registers from the built tree, and
@@ -167,8 +147,16 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 # mode does, and the repair of those endpoints can stop (RSZ-3006). A stop
 # keeps the moves made so far, and the slack reports below show what is
 # left. The pass limit is per endpoint.
-if { [sta::worst_slack -max] < 0 } {
-  if { [catch { repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning \
+#
+# The repaired nets are estimated, not extracted, until the incremental
+# route. On route-8's top the estimate after repair read +0.8 ps setup and
+# +10.0 ps hold, and the extraction after routing -19.4 ps and -7.0 ps, so
+# the setup repair works to a margin of 25 ps. Hold keeps the flow's margin:
+# at 25 ps route-9's top took 1,396 hold buffers, which crowded the spine,
+# and the incremental route stalled at 370 violations there.
+set close_margin 25
+if { [sta::worst_slack -max] < $close_margin } {
+  if { [catch { repair_timing -setup -setup_margin $close_margin -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning \
     -max_passes 50 -verbose } message] } {
     utl::warn FLW 1027 "Setup repair stopped: $message"
   }

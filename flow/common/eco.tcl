@@ -191,7 +191,10 @@ proc eco_detailed_route { } {
 }
 
 proc eco_route { } {
-  global_route -end_incremental
+  if { ![info exists ::incremental_route_args] } {
+    set ::incremental_route_args {}
+  }
+  global_route -end_incremental {*}$::incremental_route_args
   eco_detailed_route
   if { ![design_is_routed] } {
     utl::error FLW 973 "The ECO leaves nets unrouted."
@@ -199,4 +202,33 @@ proc eco_route { } {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+}
+
+# EXTRACTION
+# Extraction rewrites every wire that it reads in its own order, and drops
+# pieces that the detailed router needs: on the top, the router then found
+# 375,000 violations and broken routes on nets that no repair had touched.
+# Each database is therefore extracted in a session of its own.
+proc extract_in_own_session { odb spef } {
+  set commands {
+    if { [catch {
+      source $::env(SCRIPTS_DIR)/load.tcl
+      source_env_var_if_exists PLATFORM_TCL
+      source $::env(SCRIPTS_DIR)/read_liberty.tcl
+      read_db @odb@
+      source $::env(PLATFORM_DIR)/setRC.tcl
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef @spef@
+    } message] } {
+      puts "Error: $message"
+      exit 1
+    }
+    exit
+  }
+  set commands [string map [list @odb@ $odb @spef@ $spef] $commands]
+  if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) << $commands \
+    >@ stdout 2>@ stderr } message] } {
+    utl::error FLW 1020 "Extraction of [file tail $odb] failed: $message"
+  }
 }
