@@ -519,3 +519,53 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 (deck and router)
      - 2,572.6 top cells
      - ``route_8.rst``
+   * - route-9
+     - ``cce_top``
+     - closure trial on route-8's routed top, unlimited capacity in the incremental route
+     - -60.9 before, -19.4 after routing
+     - -169.5 before, -87.3 after routing
+     - -9.0 before, -7.0 after routing (FF)
+     - not judged
+     - 0 after the incremental route
+     - 148 cells added
+     - ``route_9.rst``
+   * - route-9
+     - ``cce_top``
+     - clock tree with fitted wire values and subtree balance; global and detailed route
+     - +21.3 at the global route (under the 20 ps margin)
+     - 0 at the global route
+     - met at the global route
+     - 3,024
+     - 0 after seven passes (36 min, 6 threads)
+     - not judged
+     - ``route_9.rst``
+   * - route-9
+     - ``cce_top``
+     - closure stage, 25 ps hold margin (failed)
+     - -45.4 before repair
+     - -245.4 before repair
+     - -2.1 before repair (FF)
+     - not judged
+     - 370 after 64 passes
+     - 1,506 cells added
+     - ``route_9.rst``
+   * - route-9
+     - ``cce_top``
+     - sign-off of the committed build (OPEN, 25 passed)
+     - -45.4 at sign-off (10 endpoints)
+     - -245.4 at sign-off
+     - -2.1 at sign-off (3 endpoints, FF)
+     - not judged
+     - 0 (deck and router)
+     - 2,549.3 top cells
+     - ``route_9.rst``
+   * - route-9
+     - ``cce_top_eco``
+     - ECO on route-9's top, sign-off (FAIL, 26 passed, no pending rows yet)
+     - -24.3 at sign-off (4 endpoints)
+     - -32.3 at sign-off
+     - met at sign-off
+     - not judged
+     - 0 (deck and router)
+     - 27 added, 82 moved (0.69%)
+     - ``route_9.rst``

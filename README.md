@@ -11,22 +11,27 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Top level routed on the 309.10 x 257.04 um die (route-8): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
+![Top level routed on the 309.10 x 257.04 um die (route-9): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
 **Status: not signed off.** The partitions are route-7's, and the top was
-routed again on their views in route-8. The bank partition is signed off:
+routed again on their views in route-9. The bank partition is signed off:
 SIGNOFF PASS with 28 checks passed. The receive partition's sign-off run
 is OPEN with 24 checks passed (routing and DRC at two spots, setup -39.1 ps
-on two endpoints, clock slew at the sequence table's registers). The top
-now has clock repeaters on its long tree wires and a global route of five
-congestion rounds, and its detailed route ends with no violation in seven
-passes. Its sign-off run passes IR drop, DRC and LVS for the first time
-(the VDD to VSS short came from an old receive GDS), and is OPEN on setup
-(-60.9 ps, 9 endpoints), hold (-9.0 ps, 15 endpoints), port skew and the
-slew at two clock gates' clock pins. Every miss stands in
+on two endpoints, clock slew at the sequence table's registers). The top's
+tree now takes its clock wire values from the extraction of route-8's
+routed clock nets, and its balance works on every subtree of the core
+clock, with repeaters again after it. Its sign-off run is OPEN with 25
+passed: setup -45.4 ps (10 endpoints), hold -2.1 ps (3 endpoints), port
+skew 66.6 ps against 58.8 ps (4 port registers) and slew at 14 data pins,
+with IR drop, DRC and LVS passing. The ECO revision ran on route-9's
+top (0.69% of the top's cells added or moved) and its sign-off run passes
+frozen, equivalence, IR drop and LVS, with setup -24.3 ps on 4 endpoints
+(one of them the fabric input `frx_valid` at the ECO's 647 ps budget) and
+the base's port skew and slew. Every miss stands in
 `signoff/pending`. Flat timing, idle power, the reset check and scan shift
 ran on the final netlists. Figures come from the runs named in the table
-and in `runs/runs.rst`, `runs/route_7.rst` and `runs/route_8.rst`.
+and in `runs/runs.rst`, `runs/route_7.rst` and `runs/route_9.rst`; route-9's
+top and ECO were built with the scripts of commit f949b16.
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -48,20 +53,21 @@ The RTL is frozen (see below).
 | Receive utilization | 55% | 37.9% routed at 104.76 x 143.64 um; listed in `signoff/pending` | route-7, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
 | Receive route | no DRC violation | 2 after 22 passes (54 min, 7 threads), where the route stops; 2 deck markers at one of them | route-7 |
-| Top route | no DRC violation | 0 after seven passes (33 min, 6 threads), on route-7's views | route-8 |
+| Top route | no DRC violation | 0 after seven passes (36 min, 6 threads), on route-7's views | route-9 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-7 sign-off (as route-4) |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.17% | route-7 sign-off |
-| Static IR drop, top | 2.5% | VSS 1.73%, VDD 2.01% at 150.7 mW, the partitions counted at their own runs' power | route-8 sign-off |
+| Static IR drop, top | 2.5% | VSS 1.73%, VDD 2.01% at 150.6 mW, the partitions counted at their own runs' power | route-9 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
-| Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-8 final netlists, `scripts/scan_shift.py` |
-| Top setup and hold, every mode and corner | not negative | setup -60.9 ps (9 endpoints, SS), hold -9.0 ps (15 endpoints, FF) | route-8 sign-off |
-| Flat timing, whole design | not negative | setup -63.1 ps (10 endpoints, slow, func, from `scan_in[8]` into `u_bank3`), hold -12.2 ps (304 endpoints, fast, func, the receive partition's fabric inputs); both shift corners met | route-8 final netlists, `scripts/flat_timing.tcl` |
-| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-7); top 2,882 after five rounds, left to the detailed route, which ends with none (route-8) | route-7, route-8 |
+| Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-9 final netlists, `scripts/scan_shift.py` |
+| Top setup and hold, every mode and corner | not negative | setup -45.4 ps (10 endpoints, SS), hold -2.1 ps (3 endpoints, FF) | route-9 sign-off |
+| Top port skew | 5% of the period (58.8 ps) | 66.6 ps at SS (4 of 314 port registers), 60.4 ps at TT (2), met at FF | route-9 sign-off |
+| Flat timing, whole design | not negative | setup -92.1 ps (7 endpoints, slow, func, from `scan_in[8]` into `u_bank3`), hold -2.1 ps (fast, func, the top's own paths) and -0.8 ps (fast, shift) | route-9 final netlists, `scripts/flat_timing.tcl` |
+| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-7); top 3,024 after five rounds, left to the detailed route, which ends with none (route-9) | route-7, route-9 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine); 7.7 um east channel since the east strip | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3%, receive 16.5%, top 16.5% (2,640 of 16,016 cells), routed | route-4, route-7, route-8 |
-| Idle standard-cell power | at most 15% of full load | 11.8% (3.998 mW idle, 33.959 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-8 final netlists, `scripts/idle_power.py` |
-| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: OPEN, 24 passed (routing, drc, slack, clocks open); top: OPEN, 25 passed (slack, clocks, electrical, levels open) | route-8 runs, on route-7's partitions |
+| SLVT share | at most 35% | bank 6.3%, receive 16.5%, top 16.9% (2,646 of 15,703 cells), routed | route-4, route-7, route-9 |
+| Idle standard-cell power | at most 15% of full load | 11.6% (3.953 mW idle, 34.018 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-9 final netlists, `scripts/idle_power.py` |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: OPEN, 24 passed (routing, drc, slack, clocks open); top: OPEN, 25 passed (slack, clocks, electrical, levels open); ECO: FAIL, 26 passed, its misses not yet on the pending list in that run (slack, clocks, electrical; levels open) | route-9 runs, on route-7's partitions |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
@@ -88,19 +94,31 @@ a reason from a report, a review or a failing test.
   into one copy for each group of its registers within 30 um, and left the
   large gates where the tree builder put them: clock slew 52.8 ps with no
   pin over the limit, and the gate enable met, but the root gate's enable
-  then missed setup by 62 ps and the route ended with 13 violations. It is
-  not in the committed flow (`runs/route_8.rst`).
-- Top: route-8 added clock repeaters where a tree branch drives loads
-  across a bank, and a global route of five congestion rounds, since 30
-  rounds sent nets that cross a bank round it (-569 ps before repair). Its
-  sign-off run is OPEN on setup (-60.9 ps, 9 endpoints), hold at the fast
-  corner (-9.0 ps, 15 endpoints), port skew (97.7 ps against 58.8 ps) and
-  the slew at two clock gates whose clock the gate balance takes from a
-  delay chain about 90 um away across `u_bank1`. The closure stage on
-  extracted parasitics (`make close-cce_top`) is not used: its incremental
-  global route took the repair's new nets round the banks through the
-  spine, and setup fell to -1,305 ps. Flat timing misses by 63.1 ps
-  (setup) and 12.2 ps (hold).
+  then missed setup by 62 ps and the route ended with 13 violations. A
+  second scratch build in route-9 copied the cells of the root gate's
+  enable path for the enable alone, so that hold delay on the reset trunk
+  no longer lies on it: setup passed at sign-off (+35.4 ps) and
+  equivalence passed with the copies, but the clones' scan enable pins
+  reached 512 ps of slew, port skew rose to 96.2 ps, three router
+  violations were left, and the GDS and database did not match in
+  sign-off's LVS. A second iteration traced the mismatch to the scratch
+  folder's GDS merge (a copied layer map whose LEF paths did not resolve),
+  buffered the clones' scan enables (worst slew 341 ps) and brought port
+  skew to 20.8 ps, but its route ended with 16 violations on the M5 supply
+  strap's via column. It is not in the committed flow (`runs/route_9.rst`).
+- Top: route-9's sign-off run is OPEN on setup (-45.4 ps, 10 endpoints),
+  hold at the fast corner (-2.1 ps, 3 endpoints), port skew (66.6 ps
+  against 58.8 ps, early registers under leaf buffers, which the balance
+  does not give delay buffers yet) and slew at 14 data pins (356 ps
+  against 320 ps). The closure stage on extracted parasitics
+  (`make close-cce_top`) now routes its new nets with the router's
+  capacity taken as unlimited, and on route-8's top it routed 148 new
+  cells with no detour (setup -60.9 to -19.4 ps, hold -9.0 to -7.0 ps).
+  On route-9's top a 25 ps hold margin gave 1,396 hold buffers and 370
+  violations in the spine; with the flow's 10 ps margin (107 cells) its
+  route was stopped by the machine's memory, so it is not used yet. Flat
+  timing misses by 92.1 ps (setup, `scan_in[8]` into `u_bank3`), 2.1 ps
+  and 0.8 ps (hold).
 - Every `make final-*` streams the partitions' GDS again, because the
   flow's GDS rule has a phony prerequisite, and the new file's date makes
   the top's `levels` check and the partitions' power at the top depend on a
@@ -108,12 +126,17 @@ a reason from a report, a review or a failing test.
   does. Note that `make -n` on these targets still runs their recursive
   steps, copies included.
 - The ECO revision (`make eco-cce_top`, `signoff/cce_top_eco.toml`,
-  `doc/eco.rst`) is scripted and was tried on the top's tree database (80
-  status pins to the south edge, 0.69% of the top's cells added or moved).
-  In that trial the sign-off command's `sdc` check held the fabric ports to
-  the locked 530 ps even with the ECO configuration's 647 ps entry; the 647
-  ps reaches the timing through `FABRIC_DELAY` in the `func` mode. It was
-  not run on route-8's top.
+  `doc/eco.rst`) ran on route-9's routed top in 37 minutes: 80 status pins
+  on the south edge, 84 repeaters of the old west route removed, 27 cells
+  added and 82 moved (0.69% of 15,703, against 2%), 207 resized, and a
+  detailed route of 682 nets to no violation. Its sign-off run passes
+  frozen, equivalence, routing, IR drop and LVS. Its own miss is the fabric
+  input `frx_valid`, which meets the receive partition's pin with no top
+  logic between them and misses by 6.5 ps at the 647 ps budget; the rest
+  (setup from `core_reset_reg`, port skew, slew) are the base's. The run
+  was made before `signoff/pending` had rows for `cce_top_eco`, so those
+  items read FAIL in it; the rows are now listed and the run was not
+  repeated.
 - The flow's own timing mode bounds `scan_en` to the ring clock's registers
   by the clock-crossing limit of one core period, which sign-off's modes do
   not see; in the partitions its repair reports about -220 ps there, to no
@@ -121,7 +144,7 @@ a reason from a report, a review or a failing test.
 - The root clock gates' enables include busy flags without a reset, so a
   four-state gate simulation from power-up keeps them unknown, and the idle
   power check starts its flops at zero. The four-state reset check passes
-  on the synthesized and on route-8's final netlists (8 control outputs
+  on the synthesized and on route-9's final netlists (8 control outputs
   known after reset).
 - Five mutant survivors in the bank's draw change only clock-gate enables, a
   flag read twice inverted or a value that no user reads, which no port
@@ -144,7 +167,7 @@ Debian's `rumur`.
 | `make final-cce_bank`, `make final-cce_rx` | a partition through its clock tree, route and GDS |
 | `make abstract-cce_bank`, `make abstract-cce_rx` | a partition's LEF and its Liberty view a corner, from its routed database |
 | `make final-cce_top` | the top on the partitions' views through its clock tree, route and GDS |
-| `make close-cce_top` (any level) | the closure stage on a routed level: repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS`, which route-8 left empty |
+| `make close-cce_top` (any level) | the closure stage on a routed level: repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS`, which is empty in route-9 |
 | `make eco-cce_top` | the ECO revision, a script on the routed base top (`doc/eco.rst`) |
 | `make signoff` | every level from a clean checkout, `signoff run` on each, then `make checks` |
 | `make checks` | the own checks on the final databases: floorplan, scan shift, four-state reset, flat timing, idle power and gating |
