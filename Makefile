@@ -101,9 +101,14 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(ABSTRACT_NEEDS)-%
 
 # ROUTE AND FINISH
 # Each level to its routed database and GDS, which sign-off reads from the
-# level's build folder.
+# level's build folder. The KLayout technology file names the LEFs by paths
+# relative to the results folder, and the flow keeps it while it is newer
+# than its template. In a build folder copied to another depth the GDS
+# merge then found no LEF, streamed every cell as an empty dummy, and LVS
+# saw 50,196 cells out of place, so the file is written again each time.
 .PHONY: $(addprefix final-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: place-%
+	rm -f build/$*/objects/asap7/$*/base/klayout.lyt
 	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl flow/common/legalize.tcl $(wildcard flow/$*/partition_clocks.tcl flow/$*/pre_cts.tcl flow/$*/post_cts.tcl))
 	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl flow/common/legalize.tcl $(call named_in_config,$*,congested_route) $(wildcard flow/$*/pre_global_route.tcl))
 	$(call orfs,$*) finish
@@ -114,11 +119,12 @@ $(addprefix final-,$(LEVELS)): final-%: place-%
 # The flow's last repair works on global-route parasitics. A level named
 # here is repaired once more on its routed database with extracted
 # parasitics, in a variant of its own that the flow's report and GDS steps
-# then finish, and that variant gives the level's final database. No level
-# uses it yet. Its incremental route now takes the router's capacity as
-# unlimited, since in route-8 it sent the new nets round the banks, and on
-# route-8's top it then routed 148 new cells with no detour; route-9's top
-# is signed off without it (runs/route_9.rst).
+# then finish, and that variant gives the level's final database. On
+# route-10's and route-11's tops it met setup and hold and cleared the slew
+# misses that only the extracted wires show, but on route-12's top, the one
+# built on the current receive views, its incremental route stood at 208
+# violations from its eighth pass on, so no level names it yet
+# (runs/route_10.rst).
 CLOSED_LEVELS =
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -311,17 +311,21 @@ At the top the tree builder puts its branch points over the banks, and
 each branch buffer is moved to the nearest channel, from where it can drive
 leaves across a bank. Right after the tree, every group of a tree net's
 loads (grouped by channel) whose middle lies more than 40 um from its
-driver gets a repeater at the load nearest that middle, before any gate is
-balanced.
+driver gets a repeater at the pin of the load nearest that middle, before
+any gate is balanced.
 
 The tree builder also balances the top's own registers against the
 partitions' latest registers rather than the top's mean: the ungated
 registers came about 170 ps after the mean, and the root gate's enable,
 launched from them, missed setup. Before the partition pins are set, every
-clock gate and every tree buffer above the leaves roots a subtree, taken
-from the root down. A subtree whose registers come more than 25 ps after the
-mean takes its clock from further up its chain, and one whose registers
-come more than 25 ps before it takes delay buffers. A move that does not
+clock gate and every tree buffer roots a subtree, taken from the root down.
+A subtree whose registers come more than 25 ps after the mean takes its
+clock from further up its chain, and one whose registers come more than
+25 ps before it takes delay buffers. A leaf buffer takes delay buffers but
+never climbs. A subtree with port registers aims 15 ps ahead of the mean and
+takes a delay buffer once it comes 25 ps before it, because the port skew
+limit is 58.8 ps and the tree stage's estimate misses the routed arrivals
+by up to about 38 ps. A move that does not
 bring its own registers at least half the expected saving earlier is taken
 back, because the new net's load slows every other subtree on it. After
 these rounds the repeater step runs again for ``clk``, and the rounds once
@@ -332,6 +336,18 @@ which meet the extraction of the routed clock nets within 15 ps (RMS) over
 the top's registers. The M5 values that the partitions use read the top's
 registers 59 ps early on average and up to 133 ps early on the longest
 branches.
+
+In the receive partition the sequence table's small gates drive registers
+spread over up to 30 by 76 um. Each is split before the tree into one copy
+for each group of its registers within 30 um, placed at the group's middle,
+and the root gate's enable path is copied for the enable alone, so that the
+hold buffers on the reset trunk do not lie on it. The copies' scan enables
+take a buffer for each 20 um square that holds two or more of them, and a
+scan enable net of more than 40 registers takes a buffer for each square of
+eight or more. These gates and buffers are moved clear of the M5 supply
+straps' via columns, whose M3 and M4 pads leave no track out of a pin
+beneath them, and every other cell goes back to its position from before
+the tree once the tree is built.
 
 Scan uses ``SDFHx1`` flops, swapped at the floorplan and stitched in
 placement order at global placement. Once the clock tree is built, each

@@ -46,3 +46,4 @@ export DETAILED_ROUTE_END_ITERATION = 22
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cce_rx/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cce_rx/post_cts.tcl
+export PARTITION_CLOCK_TCL = $(PROJECT_ROOT)/flow/cce_rx/partition_clocks.tcl

@@ -248,15 +248,6 @@ global_route -end_incremental
 # only that round's nets, and the rest of the top, its clock tree included,
 # read as bare pins (351 hold misses down to -95 ps, against sign-off's 15
 # down to -9 ps).
-proc estimate_nets { nets } {
-  foreach net $nets {
-    set sta_net [sta::find_net [$net getName]]
-    if { $sta_net != "NULL" } {
-      est::estimate_parasitic_net $sta_net
-    }
-  }
-}
-
 file mkdir $::env(OBJECTS_DIR)
 set base_spef $::env(OBJECTS_DIR)/eco_base.spef
 extract_in_own_session $::env(RESULTS_DIR)/eco_base.odb $base_spef

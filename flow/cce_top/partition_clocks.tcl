@@ -196,15 +196,15 @@ proc registers_below { net } {
 }
 
 # Every clock gate and every tree buffer that drives registers of clk
-# through buffers alone roots a subtree, taken in the order of its clock
-# arrival, so that a branch moves before its leaves.
+# through buffers alone, leaf buffers included, roots a subtree, taken in
+# the order of its clock arrival, so that a branch moves before its leaves.
 proc subtree_roots { } {
   set roots {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if { [string match ICG* $master] } {
       set root [list [$inst getName] CLK GCLK]
-    } elseif { [string match BUF* $master] && ![regexp {^(partition_clock_|sram_clock_buffer_|clkbuf_leaf_)} [$inst getName]] } {
+    } elseif { [string match BUF* $master] && ![regexp {^(partition_clock_|sram_clock_buffer_)} [$inst getName]] } {
       set output [[$inst findITerm Y] getNet]
       if { $output == "NULL" || [$output getSigType] != "CLOCK" } {
         continue
@@ -238,7 +238,10 @@ foreach pin [port_register_pins] {
 # its clock further up the tree, and one whose registers come more than
 # GATE_SKEW_PS before it takes delay buffers in front (a BUFx24 stage is
 # about buffer_step). Port registers aim PORT_GATE_LEAD_PS ahead of the
-# mean.
+# mean, and take delay once they come 25 ps before it (GATE_SKEW_PS less
+# the lead): in route-10 a port subtree that the estimate had put inside
+# the 40 ps band came 61 ps early at sign-off, against a port skew limit of
+# 58.8 ps.
 set ::delay_buffers 0
 proc balance_subtrees { } {
   for { set round 0 } { $round < 3 } { incr round } {
@@ -274,8 +277,12 @@ proc balance_subtrees { } {
         set excess [expr { $excess + $::env(PORT_GATE_LEAD_PS) }]
       }
 
-      if { $excess < -$::env(GATE_SKEW_PS) } {
-        set stages [expr { int(round(-$excess / $::buffer_step)) }]
+      set early_limit $::env(GATE_SKEW_PS)
+      if { $on_port } {
+        set early_limit [expr { $::env(GATE_SKEW_PS) - $::env(PORT_GATE_LEAD_PS) }]
+      }
+      if { $excess < -$early_limit } {
+        set stages [expr { max(1, int(round(-$excess / $::buffer_step))) }]
         set location [$inst getLocation]
         for { set stage 0 } { $stage < $stages } { incr stage } {
           lassign [place_clock_buffer "clock_delay_$::delay_buffers" $net {*}$location] buffer net
@@ -289,6 +296,11 @@ proc balance_subtrees { } {
         continue
       }
       if { $excess <= $::env(GATE_SKEW_PS) && !($on_port && $excess > 0.0) } {
+        continue
+      }
+      # A leaf buffer takes delay buffers but never climbs, because one moved
+      # up the tree loads its gate's net and slows every subtree on it.
+      if { [string match clkbuf_leaf_* [$inst getName]] } {
         continue
       }
 

@@ -6,8 +6,11 @@
 # late. The loads of each tree net are grouped by channel (a gap of more than
 # 30 um in x starts a new group), and a group of two or more loads whose
 # middle lies more than 40 um from the driver gets a repeater at its load
-# nearest that middle. This runs before any clock gate is balanced, and
-# again for clk after the top's subtrees are balanced (partition_clocks.tcl).
+# nearest that middle, placed at that load's pin: a partition's origin lies
+# at its far corner, and in route-10 the repeater for the ring clock pins of
+# u_bank2 and u_bank3 stood there, 100 um from both, with 347 ps of slew at
+# its input. This runs before any clock gate is balanced, and again for clk
+# after the top's subtrees are balanced (partition_clocks.tcl).
 proc pin_center { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -84,10 +87,10 @@ proc add_clock_repeaters { { clock_name "" } } {
       foreach load $group {
         set distance [expr { abs([lindex $load 1] - $middle_x) + abs([lindex $load 2] - $middle_y) }]
         if { $nearest == {} || $distance < [lindex $nearest 1] } {
-          set nearest [list [lindex $load 0] $distance]
+          set nearest [list $load $distance]
         }
       }
-      lassign [[[lindex $nearest 0] getInst] getLocation] x y
+      lassign [lindex $nearest 0] nearest_load x y
 
       set name "clock_repeater_$::clock_repeaters"
       set repeater [odb::dbInst_create $block $repeater_master $name]

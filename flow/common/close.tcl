@@ -116,6 +116,7 @@ remove_fillers
 # their direct path, and the detailed router finds the tracks.
 set ::incremental_route_args {-infinite_cap}
 global_route -start_incremental {*}$::incremental_route_args
+estimate_parasitics -global_routing
 read_parasitics $::env(OBJECTS_DIR)/close_base.spef
 
 # The level's SDC takes its reference registers from the built tree, and
@@ -140,6 +141,7 @@ foreach inst [clock_cells] {
 }
 set held [eco_hold [concat $tree_cells $clock_nets]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 
 # SETUP REPAIR
 # Only the logic between registers is resized or buffered. A partition's
@@ -148,12 +150,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 # keeps the moves made so far, and the slack reports below show what is
 # left. The pass limit is per endpoint.
 #
-# The repaired nets are estimated, not extracted, until the incremental
-# route. On route-8's top the estimate after repair read +0.8 ps setup and
-# +10.0 ps hold, and the extraction after routing -19.4 ps and -7.0 ps, so
-# the setup repair works to a margin of 25 ps. Hold keeps the flow's margin:
-# at 25 ps route-9's top took 1,396 hold buffers, which crowded the spine,
-# and the incremental route stalled at 370 violations there.
+# The repaired nets are estimated from their global routes until the
+# incremental route. Without that estimate the resizer read the new nets as
+# bare pins: on route-10's top the stage estimated +10 ps of hold after
+# repair, and the extraction after routing gave -0.5 ps. On route-8's top
+# the setup estimate read +0.8 ps and the extraction -19.4 ps, so the setup
+# repair works to a margin of 25 ps. Hold keeps the flow's margin: at 25 ps
+# route-9's top took 1,396 hold buffers, which crowded the spine, and the
+# incremental route stalled at 370 violations there.
 set close_margin 25
 if { [sta::worst_slack -max] < $close_margin } {
   if { [catch { repair_timing -setup -setup_margin $close_margin -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning \
@@ -162,6 +166,7 @@ if { [sta::worst_slack -max] < $close_margin } {
   }
 }
 eco_release $held
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 
 # HOLD REPAIR
 # Only the clock nets are held: hold repair inserts buffers alone, and it
@@ -172,6 +177,7 @@ eco_release $held
 
 # LEGALIZATION
 eco_legalize $cell_record
+estimate_nets [eco_nets_to_route $cell_record $net_record]
 report_slacks "Estimated slack after repair"
 
 set changed {}

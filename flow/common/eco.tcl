@@ -232,3 +232,15 @@ proc extract_in_own_session { odb spef } {
     utl::error FLW 1020 "Extraction of [file tail $odb] failed: $message"
   }
 }
+
+# CHANGED NETS
+# A net that a repair adds or changes has no extracted parasitics, and the
+# resizer reads it as a bare pin until it is estimated.
+proc estimate_nets { nets } {
+  foreach net $nets {
+    set sta_net [sta::find_net [$net getName]]
+    if { $sta_net != "NULL" } {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+}

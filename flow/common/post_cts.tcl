@@ -7,39 +7,6 @@
 # which costs setup only at its inputs, where there is most of a period to
 # spare. Where those registers have no gate of their own, it takes the net
 # one tree buffer ahead of theirs.
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_register { inst } {
-  set name [[$inst getMaster] getName]
-  return [expr { [string match {*DFF*} $name] || [string match {SDF*} $name] }]
-}
-
-# The register that drives an SRAM input, through buffers and inverters.
-proc launching_register { iterm } {
-  set net [$iterm getNet]
-  for { set level 0 } { $level < 16 && $net != "NULL" } { incr level } {
-    set driver [driver_of $net]
-    if { $driver == "NULL" } {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if { [is_register $inst] } {
-      return $inst
-    }
-    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-      return NULL
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
 
 # Up the tree from a register's clock net, through buffers, to the input of
 # the first clock gate, or one buffer up when the root comes first. The net
@@ -122,61 +89,6 @@ proc gate_subtree { gate } {
   return [list $buffers $sinks]
 }
 
-# Registers that an input port reaches through logic alone, at a data or
-# scan input, and registers that reach an output port so. The scan ports
-# count, since the first and last register of every chain stand on a timed
-# path to them in the functional mode; the clock, ring and scan enable
-# ports do not.
-proc port_register_pins { } {
-  set seen [dict create]
-  set visited [dict create]
-  set pending {}
-  foreach port [[ord::get_db_block] getBTerms] {
-    if { [$port getNet] == "NULL" || [regexp {^(ring_|scan_en$|clk$)} [$port getName]] } {
-      continue
-    }
-    lappend pending [list [$port getNet] [$port getIoType]]
-  }
-  for { set step 0 } { $step < 65536 && [llength $pending] > 0 } { incr step } {
-    lassign [lindex $pending 0] net direction
-    set pending [lrange $pending 1 end]
-    if { [dict exists $visited $net,$direction] } {
-      continue
-    }
-    dict set visited $net,$direction 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
-        continue
-      }
-      if { $direction == "INPUT" && [$iterm isInputSignal] } {
-        if { [is_register $inst] } {
-          if { [[$iterm getMTerm] getName] in {D SI} } {
-            dict set seen "[$inst getName]/CLK" 1
-          }
-          continue
-        }
-        foreach next [$inst getITerms] {
-          if { [$next isOutputSignal] && [$next getNet] != "NULL" } {
-            lappend pending [list [$next getNet] INPUT]
-          }
-        }
-      } elseif { $direction == "OUTPUT" && [$iterm isOutputSignal] } {
-        if { [is_register $inst] } {
-          dict set seen "[$inst getName]/CLK" 1
-          continue
-        }
-        foreach next [$inst getITerms] {
-          if { [$next isInputSignal] && [$next getNet] != "NULL" } {
-            lappend pending [list [$next getNet] OUTPUT]
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $seen]
-}
-
 # A gate of registers on port paths keeps its subtree, because sign-off
 # holds those registers near the mean arrival. Registers that launch into
 # an SRAM keep theirs too. A bank's slice read address register, the first
@@ -184,23 +96,7 @@ proc port_register_pins { } {
 # gate that drives its registers itself is the kit's strongest plain ICG,
 # since an ICGx1 with 12 registers gave them a clock slew of 159 ps at the
 # typical corner, against 60.
-set port_register_names [dict create]
-foreach pin [port_register_pins] {
-  dict set port_register_names [file dirname $pin] 1
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![string match fakeram* [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      set register [launching_register $iterm]
-      if { $register != "NULL" } {
-        dict set port_register_names [$register getName] 1
-      }
-    }
-  }
-}
+set port_register_names [subtree_registers]
 set strong_gate [[ord::get_db] findMaster $::env(SMALL_GATE_CELL)]
 
 set flattened 0
