@@ -569,3 +569,53 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 (deck and router)
      - 27 added, 82 moved (0.69%)
      - ``route_9.rst``
+   * - route-10
+     - ``cce_rx``
+     - gate clones clear of the supply via columns, positions kept through the tree; sign-off (PASS, 27 passed)
+     - +47.6 at sign-off
+     - 0
+     - +0.9 at sign-off (TT)
+     - not recorded
+     - 0 after 22 passes (deck and router)
+     - 3,252.0 (39.2%)
+     - ``route_10.rst``
+   * - route-10
+     - ``cce_top``
+     - delay buffers for early leaves; closure stage with estimated repaired nets; sign-off on route-7's views (FAIL on a stale row, 25 passed)
+     - +18.4 before closure, met at sign-off
+     - 0
+     - -7.4 before closure, +0.6 at sign-off (FF)
+     - 3,114
+     - 0 after eight passes; 0 after the incremental route
+     - 104 cells added by closure
+     - ``route_10.rst``
+   * - route-10
+     - ``cce_top_eco``
+     - ECO on route-10's closed top, not signed off
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 8 added, 83 moved (0.58%)
+     - ``route_10.rst``
+   * - route-11
+     - ``cce_top``
+     - repeaters at their loads' pins, narrower port band; closure; partial sign-off
+     - met at sign-off
+     - 0
+     - +2.8 after the closure's route (FF)
+     - 3,492
+     - 0; 0 after the incremental route
+     - not judged
+     - ``route_10.rst``
+   * - route-12
+     - ``cce_top``
+     - route-11's scripts on route-10's receive views; closure stage failed (208 violations); sign-off of the base (OPEN, 26 passed)
+     - +15.6 at sign-off
+     - 0
+     - -2.9 at sign-off (4 endpoints, FF)
+     - 3,547
+     - 0 after eight passes (deck and router)
+     - 2,553.2 top cells
+     - ``route_10.rst``

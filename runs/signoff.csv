@@ -32,19 +32,19 @@ cce_rx,bench_load_start_ns,6379.21
 cce_rx,bench_release_to_beat_cycles,10
 cce_rx,bench_rx_cell_interval_cycles,4.007
 cce_rx,bench_saturated_grants,81
-cce_rx,cell_area_um2,3140.47
+cce_rx,cell_area_um2,3251.97
 cce_rx,core_area_um2,14632.6
 cce_rx,die_area_um2,15047.7
 cce_rx,excepted_endpoints,80
 cce_rx,exceptions,6
-cce_rx,hold_slack_ns,0.000998
+cce_rx,hold_slack_ns,0.000923
 cce_rx,max_delays_ns,1.176
 cce_rx,period_ns,1.176
-cce_rx,power_mw,26.0215
-cce_rx,setup_slack_ns,-0.039065
+cce_rx,power_mw,26.5374
+cce_rx,setup_slack_ns,0.047627
 cce_rx,synth_cells,14764
-cce_rx,timed_endpoints,18854
-cce_rx,wire_length_um,242514
+cce_rx,timed_endpoints,19392
+cce_rx,wire_length_um,242704
 cce_top,bench_cell_interval_cycles,6
 cce_top,bench_event_interval_cycles,1
 cce_top,bench_event_to_beat_cycles,18
@@ -55,19 +55,19 @@ cce_top,bench_load_start_ns,6379.21
 cce_top,bench_release_to_beat_cycles,10
 cce_top,bench_rx_cell_interval_cycles,4.007
 cce_top,bench_saturated_grants,81
-cce_top,cell_area_um2,2549.34
+cce_top,cell_area_um2,2553.19
 cce_top,core_area_um2,78231.8
 cce_top,die_area_um2,79450
 cce_top,excepted_endpoints,120
 cce_top,exceptions,8
-cce_top,hold_slack_ns,-0.002129
+cce_top,hold_slack_ns,-0.002904
 cce_top,max_delays_ns,1.176
 cce_top,period_ns,1.176
-cce_top,power_mw,150.631
-cce_top,setup_slack_ns,-0.04542
+cce_top,power_mw,151.429
+cce_top,setup_slack_ns,0.015622
 cce_top,synth_cells,13403
 cce_top,timed_endpoints,11606
-cce_top,wire_length_um,314674
+cce_top,wire_length_um,314004
 cce_top_eco,bench_cell_interval_cycles,6
 cce_top_eco,bench_event_interval_cycles,1
 cce_top_eco,bench_event_to_beat_cycles,18
