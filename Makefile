@@ -119,13 +119,12 @@ $(addprefix final-,$(LEVELS)): final-%: place-%
 # The flow's last repair works on global-route parasitics. A level named
 # here is repaired once more on its routed database with extracted
 # parasitics, in a variant of its own that the flow's report and GDS steps
-# then finish, and that variant gives the level's final database. On
-# route-10's and route-11's tops it met setup and hold and cleared the slew
-# misses that only the extracted wires show, but on route-12's top, the one
-# built on the current receive views, its incremental route stood at 208
-# violations from its eighth pass on, so no level names it yet
-# (runs/route_10.rst).
-CLOSED_LEVELS =
+# then finish, and that variant gives the level's final database. It first
+# trims the extracted clock tree where port registers or a clock pin's slew
+# stand near their limits (flow/common/clock_trim.tcl). On route-12's top
+# its incremental route stood at 208 violations from its eighth pass on
+# (runs/route_10.rst); on route-13's it routed clean (runs/route_13.rst).
+CLOSED_LEVELS = cce_top
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
@@ -134,7 +133,8 @@ orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: $(addprefix close-,$(LEVELS))
 $(addprefix close-,$(LEVELS)): close-%:
 	@if [ ! build/$*/final.odb -nt $(call results,$*)/6_final.odb ] \
-	  || [ flow/common/close.tcl -nt build/$*/final.odb ] || [ flow/common/eco.tcl -nt build/$*/final.odb ]; then \
+	  || [ flow/common/close.tcl -nt build/$*/final.odb ] || [ flow/common/eco.tcl -nt build/$*/final.odb ] \
+	  || [ flow/common/clock_trim.tcl -nt build/$*/final.odb ]; then \
 	  mkdir -p $(call closed,$*) && \
 	  cp $(call results,$*)/6_final.odb $(call closed,$*)/close_base.odb && \
 	  $(call orfs_close,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/close.tcl RUN_LOG_NAME_STEM=close && \

@@ -91,10 +91,11 @@ The procedures of the round are in ``flow/common/eco.tcl``.
    copies ``final.odb``, ``final.gds`` and the base's synthesis netlist,
    which the ECO shares, into ``build/cce_top_eco``.
 
-The base's scan enable nets stand at the slew limit at FF, and the ECO's
-routes nearby can take a pin of them just over it (0.01 and 0.11 ps on two
-``queue_entry`` scan enables of ``u_packer``, from 0.1 fF more wire). They
-are not repaired here. The resizer builds its trees from the session's
+On route-9's base the scan enable nets stood at the slew limit at FF, and
+the ECO's routes nearby took a pin of them just over it (0.01 and 0.11 ps
+on two ``queue_entry`` scan enables of ``u_packer``, from 0.1 fF more
+wire). Since route-13 the base splits those nets before its tree, and its
+worst slew is 289 ps. The ECO does not repair them. The resizer builds its trees from the session's
 global routes, which do not reach the pins of unchanged nets, and
 ``repair_design`` on the wide unchanged nets stopped with RSZ-0074 ("found
 route to 1 pins, expected 43").

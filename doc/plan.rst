@@ -331,11 +331,24 @@ back, because the new net's load slows every other subtree on it. After
 these rounds the repeater step runs again for ``clk``, and the rounds once
 more, with the repeaters as roots.
 
-The top's tree stage estimates clock wires at 30 ohm/um and 0.17 fF/um,
-which meet the extraction of the routed clock nets within 15 ps (RMS) over
-the top's registers. The M5 values that the partitions use read the top's
-registers 59 ps early on average and up to 133 ps early on the longest
-branches.
+The top's tree stage estimates clock wires at 26 ohm/um and 0.17 fF/um.
+On route-12's tree this read the top's registers 0.7 ps off the slow
+corner's extraction on average, with a standard deviation of 15.5 ps; 30
+ohm/um had read them 18.4 ps late. The M5 values that the partitions use
+read the top's registers 59 ps early on average and up to 133 ps early on
+the longest branches. Since the error of a single subtree can still reach
+about 40 ps, the closure stage on the routed top trims the extracted tree:
+a register left on a trunk net joins the nearest leaf net, a late port
+register's branch takes its clock one buffer higher up its chain, and an
+early one takes a delay buffer, each planned at the slow corner within
+10 ps of the port skew limit (``flow/common/clock_trim.tcl``).
+
+Before the tree, the top's register scan enable nets of more than 32 loads
+are halved across their longer side until each part holds 24 loads at
+most, and each part takes a BUFx6f at its middle: routed nets of over 100
+loads from one BUFx24 had reached 358 ps of slew against 320, at every
+corner. The top's repair after the global route works to 65% of the slew
+limit and a 20 ps hold margin.
 
 In the receive partition the sequence table's small gates drive registers
 spread over up to 30 by 76 um. Each is split before the tree into one copy

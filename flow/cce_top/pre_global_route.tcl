@@ -71,3 +71,18 @@ if { [info commands ::macro_detailed_placement] == "" } {
     ::macro_detailed_placement {*}$args
   }
 }
+
+# REPAIR MARGINS
+# Besides the scan enable nets (see pre_cts.tcl), route-12's top had 8 pins
+# over the 320 ps slew limit at sign-off that the repair after global
+# routing had put under 80% of it: _19325_/B1 at 349 ps, on an 88 um net
+# from a BUFx2, and repair buffers' inputs at up to 341 ps. The top's repair
+# works to 65% of the slew limit, as the receive partition's does.
+set ::env(SLEW_MARGIN) 35
+
+# Hold missed by 2.9 ps at the fast corner on 4 scan paths in the packer
+# (incoming[89]_reg to present[101]_reg/SI), behind 136 ps of skew between
+# two leaves of the root gate's tree, where the repair after global routing
+# had met its 10 ps margin: the extraction put those paths at least 13 ps
+# below the global-route estimate. The top's repair keeps 20 ps.
+set ::env(HOLD_SLACK_MARGIN) 20

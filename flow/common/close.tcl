@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_trim.tcl
 
 # ROUTED DATABASE
 # The level's routed database, copied into this variant's results as
@@ -106,6 +107,13 @@ proc report_slacks { title } {
 }
 
 extract_in_own_session $::env(RESULTS_DIR)/close_base.odb $::env(OBJECTS_DIR)/close_base.spef
+
+# CLOCK TRIM
+# The port registers and clock slew of the extracted tree (clock_trim.tcl),
+# planned in a session with the slow corner alone, within 10 ps of the port
+# skew limit.
+set trim_plan $::env(OBJECTS_DIR)/clock_trim.txt
+trim_plan_in_own_session $::env(RESULTS_DIR)/close_base.odb $::env(OBJECTS_DIR)/close_base.spef $trim_plan clk 10
 remove_fillers
 
 # The incremental route sees the routed wires as its usage, and over a bank
@@ -116,6 +124,15 @@ remove_fillers
 # their direct path, and the detailed router finds the tracks.
 set ::incremental_route_args {-infinite_cap}
 global_route -start_incremental {*}$::incremental_route_args
+
+# The trim's changes are applied and its buffers legalized ahead of the
+# parasitics, whose estimator stops a later repair (EST-0104) after edits
+# that it did not see. The nets that the trim changed are estimated once
+# the extraction is read, and the tree that the check below holds is the
+# trimmed one.
+set trimmed [clock_trim_apply $trim_plan]
+eco_legalize $cell_record
+set frozen [frozen_state]
 estimate_parasitics -global_routing
 read_parasitics $::env(OBJECTS_DIR)/close_base.spef
 
@@ -123,7 +140,8 @@ read_parasitics $::env(OBJECTS_DIR)/close_base.spef
 # is read once the parasitics are known.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-report_slacks "Extracted slack before repair"
+estimate_nets $trimmed
+report_slacks "Extracted slack before repair, the trimmed nets estimated"
 
 # SLEW AND CAPACITANCE
 # The routed wires are longer than the global route's, and sign-off found
