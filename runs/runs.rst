@@ -619,3 +619,33 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 after eight passes (deck and router)
      - 2,553.2 top cells
      - ``route_10.rst``
+   * - route-13
+     - ``cce_top``
+     - scan enable split, clock wires at 26 ohm/um, repair at 65% slew and 20 ps hold; sign-off of the base (26 passed; clocks open, stale pending rows)
+     - +16.7 at sign-off
+     - 0
+     - +2.9 at sign-off (FF)
+     - 3,673
+     - 0 after seven passes (deck and router)
+     - 2,626.6 top cells
+     - ``route_13.rst``
+   * - route-13 closed
+     - ``cce_top``
+     - closure stage with clock trim (2 changes, 275 cells added); sign-off PASS, 29 passed
+     - +12.6 at sign-off
+     - 0
+     - +14.4 at sign-off (FF)
+     - not judged
+     - 0 after seven incremental passes; 0 at sign-off
+     - 2,672.8 top cells
+     - ``route_13.rst``
+   * - route-13 ECO
+     - ``cce_top_eco``
+     - ECO on route-13's closed top; sign-off PASS, 30 passed
+     - +9.1 at sign-off
+     - 0
+     - +14.4 at sign-off (FF)
+     - not judged
+     - 0 after four passes; 0 at sign-off
+     - 6 added, 81 moved (0.53%)
+     - ``route_13.rst``

@@ -55,19 +55,19 @@ cce_top,bench_load_start_ns,6379.21
 cce_top,bench_release_to_beat_cycles,10
 cce_top,bench_rx_cell_interval_cycles,4.007
 cce_top,bench_saturated_grants,81
-cce_top,cell_area_um2,2553.19
+cce_top,cell_area_um2,2672.79
 cce_top,core_area_um2,78231.8
 cce_top,die_area_um2,79450
 cce_top,excepted_endpoints,120
 cce_top,exceptions,8
-cce_top,hold_slack_ns,-0.002904
+cce_top,hold_slack_ns,0.014359
 cce_top,max_delays_ns,1.176
 cce_top,period_ns,1.176
-cce_top,power_mw,151.429
-cce_top,setup_slack_ns,0.015622
+cce_top,power_mw,151.406
+cce_top,setup_slack_ns,0.012644
 cce_top,synth_cells,13403
 cce_top,timed_endpoints,11606
-cce_top,wire_length_um,314004
+cce_top,wire_length_um,316014
 cce_top_eco,bench_cell_interval_cycles,6
 cce_top_eco,bench_event_interval_cycles,1
 cce_top_eco,bench_event_to_beat_cycles,18
@@ -78,16 +78,16 @@ cce_top_eco,bench_load_start_ns,6379.21
 cce_top_eco,bench_release_to_beat_cycles,10
 cce_top_eco,bench_rx_cell_interval_cycles,4.007
 cce_top_eco,bench_saturated_grants,81
-cce_top_eco,cell_area_um2,2543.26
+cce_top_eco,cell_area_um2,2653.66
 cce_top_eco,core_area_um2,78231.8
 cce_top_eco,die_area_um2,79450
 cce_top_eco,excepted_endpoints,120
 cce_top_eco,exceptions,8
-cce_top_eco,hold_slack_ns,0.003507
+cce_top_eco,hold_slack_ns,0.0144
 cce_top_eco,max_delays_ns,1.176
 cce_top_eco,period_ns,1.176
-cce_top_eco,power_mw,150.613
-cce_top_eco,setup_slack_ns,-0.024277
+cce_top_eco,power_mw,151.37
+cce_top_eco,setup_slack_ns,0.009078
 cce_top_eco,synth_cells,13403
 cce_top_eco,timed_endpoints,11606
-cce_top_eco,wire_length_um,297875
+cce_top_eco,wire_length_um,299231

@@ -11,26 +11,24 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Top level routed on the 309.10 x 257.04 um die (route-12): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
+![Top level routed on the 309.10 x 257.04 um die (route-13, closed): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
-**Status: not signed off.** Both partitions are signed off: the bank
-(route-7) with SIGNOFF PASS and 28 checks passed, and the receive partition
-(route-10, its clock gates split and kept clear of the supply via columns)
-with SIGNOFF PASS and 27 checks passed. The top was routed again on their
-views in route-12. Its sign-off run is OPEN with 26 passed, `levels`
-among them: setup is met, and hold misses by 2.9 ps on 4 endpoints at the
-fast corner, port skew by 2.4 ps (61.2 ps at `ftx_valid_reg`), and slew at
-42 pins (worst 358 ps against 320 ps). The closure stage on extracted
-parasitics met setup and hold and cleared the slew on route-10's and
-route-11's tops, which were routed on the older receive views, but on
-route-12's top its incremental route ended with 208 violations, so the
-committed top is route-12 without it. The ECO revision was last signed off
-on route-9's top and has to be run again on route-12's. Every miss stands
-in `signoff/pending`. Flat timing, idle power, the reset check and scan
-shift ran on the final netlists. Figures come from the runs named in the
-table and in `runs/runs.rst`, `runs/route_7.rst`, `runs/route_9.rst` and
-`runs/route_10.rst`; route-10's receive partition and route-12's top were
-built with the scripts of commit 81397d3.
+**Status: every level signed off.** The bank (route-7) has SIGNOFF PASS
+with 28 checks passed, the receive partition (route-10) SIGNOFF PASS with
+27, the top (route-13, on those partitions' views, through its closure
+stage) SIGNOFF PASS with 29, `levels` among them, and the ECO revision on
+that top SIGNOFF PASS with 30 (6 cells added and 81 moved, 0.53% against
+2%). The top's closure stage repairs the routed top on its extraction and
+first trims its clock tree there, which took the last port skew and clock
+slew misses of route-13's base. Two items stay open in `signoff/pending`,
+both from the project's own checks: the receive partition's utilization
+(39.2% against 55%) and flat timing across the hierarchy (setup -66.6 ps
+at `scan_in[8]` into `u_bank3` in the functional mode). Flat timing, idle
+power, the reset check and scan shift ran on the final netlists. Figures
+come from the runs named in the table and in `runs/runs.rst`,
+`runs/route_7.rst`, `runs/route_10.rst` and `runs/route_13.rst`;
+route-10's receive partition was built with the scripts of commit 81397d3,
+and route-13's top and its ECO with those of commit 689a735.
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -52,21 +50,21 @@ The RTL is frozen (see below).
 | Receive utilization | 55% | 39.2% routed at 104.76 x 143.64 um; listed in `signoff/pending` | route-10, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
 | Receive route | no DRC violation | 0 after 22 passes (38 min, 6 threads) | route-10 |
-| Top route | no DRC violation | 0 after eight passes (20 min, 8 threads), on route-10's receive views | route-12 |
+| Top route | no DRC violation | 0 after seven passes (21 min, 8 threads); closure's incremental route 0 after seven passes (25 min) | route-13 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-7 sign-off (as route-4) |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.18% (VSS), 0.17% (VDD) | route-7 and route-10 sign-off |
-| Static IR drop, top | 2.5% | VSS 1.73%, VDD 2.01% at 151.4 mW, the partitions counted at their own runs' power | route-12 sign-off |
+| Static IR drop, top | 2.5% | VSS 1.73%, VDD 2.01% at 151.4 mW, the partitions counted at their own runs' power | route-13 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
-| Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-12 final netlists, `scripts/scan_shift.py` |
-| Top setup and hold, every mode and corner | not negative | setup +15.6 ps (SS); hold -2.9 ps (4 endpoints, FF); met at every corner on route-10's closed top (on route-7's views) | route-12 and route-10 sign-off |
-| Top port skew | 5% of the period (58.8 ps) | 61.2 ps at SS (4 of 314 port registers, `ftx_valid_reg`), met at TT and FF | route-12 sign-off |
-| Flat timing, whole design | not negative | setup -139.9 ps (1 endpoint, slow, func, `scan_in[8]` into `u_bank3`), hold -2.9 ps (fast, func, the top's own miss); every partition crossing met | route-12 final netlists, `scripts/flat_timing.tcl` |
-| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-10); top 3,547 after five rounds, left to the detailed route, which ends with none (route-12) | route-10, route-12 |
+| Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-13 final netlists, `scripts/scan_shift.py` |
+| Top setup and hold, every mode and corner | not negative | setup +12.6 ps (SS), hold +14.4 ps (FF); ECO revision setup +9.1 ps, hold +14.4 ps, `frx_valid` +43.2 ps at the 647 ps budget | route-13 sign-off (closed top and ECO) |
+| Top port skew | 5% of the period (58.8 ps) | 47.9 ps at SS (`queue_write[0]_reg`, 0 of 314 over); clock slew 21.9 ps against 60 | route-13 sign-off |
+| Flat timing, whole design | not negative | setup -66.6 ps (2 endpoints, slow, func, `scan_in[8]` into `u_bank3`), hold +6.0 ps (fast); every partition crossing met | route-13 final netlists, `scripts/flat_timing.tcl` |
+| Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-10); top 3,673 after five rounds, left to the detailed route, which ends with none (route-13) | route-10, route-13 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine); 7.7 um east channel since the east strip | `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3%, receive 16.6%, top 16.8% (2,626 of 15,610 cells), routed | route-4, route-10, route-12 |
-| Idle standard-cell power | at most 15% of full load | 11.8% (4.219 mW idle, 35.806 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-12 final netlists, `scripts/idle_power.py` |
-| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: PASS (27 checks); top: OPEN, 26 passed (slack, clocks, electrical open; levels pass); ECO: last run on route-9's top (FAIL, 26 passed), not yet run on route-12's | route-7, route-10 and route-12 runs |
+| SLVT share | at most 35% | bank 6.3%, receive 16.6%, top 16.2% (2,661 of 16,376 cells), routed | route-4, route-10, route-13 |
+| Idle standard-cell power | at most 15% of full load | 11.4% (4.113 mW idle, 35.972 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-13 final netlists, `scripts/idle_power.py` |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: PASS (27 checks); top: PASS (29 checks); ECO: PASS (30 checks) | route-7, route-10 and route-13 runs |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
@@ -85,31 +83,27 @@ a reason from a report, a review or a failing test.
 - Receive partition: signed off at 104.76 x 143.64 um (route-10), where
   its utilization is 39.2% against 55% (review findings F8 to F10). Hold
   passes by 0.9 ps at the typical corner.
-- Top: route-12's sign-off run is OPEN on hold at the fast corner (-2.9 ps,
-  4 endpoints), port skew (61.2 ps against 58.8 ps at `ftx_valid_reg`,
-  whose subtree the tree stage's estimate reads about 45 ps later than its
-  extraction) and slew at 42 pins (358 ps against 320 ps). The closure
-  stage (`make close-cce_top`) repairs the first and the last on the
-  extracted top, and did so on route-10's and route-11's tops (setup and
-  hold met, at most one pin over the slew limit), but on route-12's top
-  its incremental route stood at 208 violations in the spine, 99 of them
-  against a supply net, so `CLOSED_LEVELS` is empty. Flat timing misses by
-  139.9 ps at `scan_in[8]` into `u_bank3`'s first scan register in the
-  functional mode (the bank's hold buffer on its scan input takes 560 ps
-  at the slow corner) and by 2.9 ps in hold, the top's own miss.
+- Flat timing misses by 66.6 ps at `scan_in[8]` into `u_bank3`'s first
+  scan register in the functional mode, where `scan_en` is held low: the
+  bank's hold buffer on its scan input takes 479 ps at the slow corner, and
+  the flat run's reference register, the whole design's, comes later than
+  the top's own. Sign-off, which times the top on the partitions' views,
+  passes that path.
+- Route-13's top was placed on route-7's receive views: the flow's make
+  rules compare dates, and the newer receive views were dated back so that
+  route-12's and route-13's runs kept that placement. A clean `make`
+  places the top again on the current views.
+- The closure stage's slew repair on extracted wires reads the top's
+  global-route slew margin of 35%, wider than the extraction needs (197
+  buffers on route-13's top). Its detailed route retries a pin without
+  access point by destroying that pin's whole net, which left route-12's
+  closure at 208 violations; route-13's did not meet it.
 - Every `make final-*` streams the partitions' GDS again, because the
   flow's GDS rule has a phony prerequisite, and the new file's date makes
   the top's `levels` check and the partitions' power at the top depend on a
   partition sign-off run made after the last `make`, as `make signoff`
   does. Note that `make -n` on these targets still runs their recursive
   steps, copies included.
-- The ECO revision (`make eco-cce_top`, `signoff/cce_top_eco.toml`,
-  `doc/eco.rst`) was last signed off on route-9's top (FAIL with 26
-  passed: setup -24.3 ps, one miss the fabric input `frx_valid` at the
-  647 ps budget, the rest the base's). On route-10's closed top it added 8
-  cells and moved 83 (0.58% against 2%) but was not signed off, and the
-  build's ECO database stands on that top, not on route-12's, so its
-  `frozen` check would fail until `make eco-cce_top` runs again.
 - The flow's own timing mode bounds `scan_en` to the ring clock's registers
   by the clock-crossing limit of one core period, which sign-off's modes do
   not see; in the partitions its repair reports about -220 ps there, to no
@@ -117,7 +111,7 @@ a reason from a report, a review or a failing test.
 - The root clock gates' enables include busy flags without a reset, so a
   four-state gate simulation from power-up keeps them unknown, and the idle
   power check starts its flops at zero. The four-state reset check passes
-  on the synthesized and on route-9's final netlists (8 control outputs
+  on the synthesized and on route-13's final netlists (8 control outputs
   known after reset).
 - Five mutant survivors in the bank's draw change only clock-gate enables, a
   flag read twice inverted or a value that no user reads, which no port
@@ -140,7 +134,7 @@ Debian's `rumur`.
 | `make final-cce_bank`, `make final-cce_rx` | a partition through its clock tree, route and GDS |
 | `make abstract-cce_bank`, `make abstract-cce_rx` | a partition's LEF and its Liberty view a corner, from its routed database |
 | `make final-cce_top` | the top on the partitions' views through its clock tree, route and GDS |
-| `make close-cce_top` (any level) | the closure stage on a routed level: repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS`, which is empty since route-12 |
+| `make close-cce_top` (any level) | the closure stage on a routed level: a clock trim, repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS` (`cce_top`) |
 | `make eco-cce_top` | the ECO revision, a script on the routed base top (`doc/eco.rst`) |
 | `make signoff` | every level from a clean checkout, `signoff run` on each, then `make checks` |
 | `make checks` | the own checks on the final databases: floorplan, scan shift, four-state reset, flat timing, idle power and gating |
