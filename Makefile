@@ -123,7 +123,8 @@ $(addprefix final-,$(LEVELS)): final-%: place-%
 # trims the extracted clock tree where port registers or a clock pin's slew
 # stand near their limits (flow/common/clock_trim.tcl). On route-12's top
 # its incremental route stood at 208 violations from its eighth pass on
-# (runs/route_10.rst); on route-13's it routed clean (runs/route_13.rst).
+# (runs/route_10.rst), on route-13's it routed clean (runs/route_13.rst),
+# and on route-14's it stood at 2,822 in the spine (runs/route_14.rst).
 CLOSED_LEVELS = cce_top
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \

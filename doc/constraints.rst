@@ -83,6 +83,13 @@ ports undriven. Otherwise ``write_timing_model`` would count the driver into
 every arc, and the top drives those pins itself. The ECO revision reads the
 same top SDC with ``FABRIC_DELAY=647`` set as a mode variable.
 
+The top also sets the kit's 320 ps transition limit on the whole design.
+The partitions' views carry no limit on their inputs, so without it neither
+the top's repair nor its sign-off looked at the slew of a top net where it
+enters a partition. Route-13's top had 38 such pins over 320 ps at the slow
+corner, the worst 592 ps at ``u_bank3/scan_in[0]``, where the bank's own
+hold buffer then took 479 ps instead of 107 ps (``runs/route_14.rst``).
+
 Partition budgets
 -----------------
 

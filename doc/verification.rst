@@ -568,10 +568,18 @@ level alone against the flat run and says whether hold inside a partition is
 worse flat than alone. The full path reports, with nets, loads and slews,
 are in ``NAME.paths`` in the run folder, next to each session's log.
 
+Each flat session also lists the pins over their transition limit. A
+partition's Liberty view gives its inputs no limit, so the top's repair and
+its sign-off only see a top net's slew at a partition pin through the SDC's
+``set_max_transition``. Flat, the same net ends on the partition's own
+cells and their Liberty limits.
+
 The last line is ``PASS`` or ``FAIL``, and a failure exits with 1. The check
 fails when:
 
 - setup or hold slack is negative in either mode at either corner,
+- a pin of the flat design is over its transition limit, or a line of the
+  slew report is not read,
 - an input is missing, a session stops, or the flow gives no Liberty list,
 - an instance other than a tap, fill or decap cell has no timing model, or
   the top has no copy of a partition,
@@ -678,16 +686,19 @@ session took 9.5 min. A routed database with its tree should fall between
 the two. The check failed on the negative hold slack, as it must.
 
 The self-test (``--self-test``) times the slow corner in ``func`` with the
-last copy of the bank read without its SPEF and 835 ps of setup uncertainty
-on ``clk``, 800 ps over the constraints' own. On the trial placements the
-run reported 20,682 loaded nets without parasitics, first
-``u_bank3/_19057_/Y``, and setup slack of -684.9 ps, so both faults failed
-the check and the self-test passed (2 min 1 s).
+last copy of the bank read without its SPEF, 835 ps of setup uncertainty
+on ``clk``, 800 ps over the constraints' own, and a transition limit of
+40 ps on the whole design. On the trial placements the run reported 20,682
+loaded nets without parasitics, first ``u_bank3/_19057_/Y``, and setup
+slack of -684.9 ps, so both faults failed the check and the self-test
+passed (2 min 1 s). The slew fault was added after route-13. On route-13's
+final netlists the self-test reported 20,090 nets without parasitics,
+setup slack of -783.8 ps and 262,540 pins over 40 ps, and passed.
 
 Limits
 ~~~~~~
 
-- Only setup and hold are checked. Recovery, removal, pulse width, slew,
+- Setup, hold and slew are checked. Recovery, removal, pulse width,
   capacitance and fanout are left to each level's sign-off.
 - The SRAM derates are repeated in the script, so a change in the
   partitions' constraints must be made there too.

@@ -12,6 +12,7 @@ set corners {slow fast}
 set modes {func shift}
 set unannotated_limit 10           ;# loaded nets without parasitics, and SPEF names not in the netlist
 set self_test_uncertainty 835      ;# ps of setup uncertainty on clk, 800 over the constraints' own
+set self_test_slew 40              ;# ps of transition limit on the whole design
 
 # The SRAMs have a typical view only. The partitions' constraints derate
 # them twice as much as the cells, and the top's constraints do not name
@@ -219,6 +220,7 @@ proc time_session {setup} {
   }
   if {$self_test && $role eq "flat"} {
     set_clock_uncertainty -setup $::self_test_uncertainty [get_clocks clk]
+    set_max_transition $::self_test_slew [current_design]
   }
   dict set result references [list core [uplevel #0 {set core_clock}] ring [uplevel #0 {set ring_clock}]]
   stage constraints
@@ -238,6 +240,25 @@ proc time_session {setup} {
     }
   }
   stage slack
+
+  # SLEW
+  # A partition's view has no transition limit on its inputs, so only the
+  # flat design holds the top's nets into a partition to the limits of the
+  # cells that they reach.
+  if {$role eq "flat"} {
+    set violators {}
+    set slew_report [captured {report_check_types -max_slew -violators}]
+    foreach line [split $slew_report \n] {
+      if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+        lappend violators [list $pin $limit $slew]
+      } elseif {[string match "*VIOLATED*" $line]} {
+        lappend problems "$name: slew report line not read: [string trim $line]"
+      }
+    }
+    set violators [lsort -real -decreasing -index 2 $violators]
+    dict set result slew [list violations [llength $violators] worst [lindex $violators 0]]
+    stage slew
+  }
 
   # PARTITION BOUNDARIES
   # Worst path through each copy's pins, and worst path ending inside it.
@@ -578,6 +599,15 @@ proc main {arguments} {
           lappend failures "$name: $check slack $wns ps"
         }
       }
+      set slew [dict get $result slew]
+      set count [dict get $slew violations]
+      if {$count > 0} {
+        lassign [dict get $slew worst] pin limit value
+        puts "      slew: $count pins over their limit, worst $pin $value ps against $limit"
+        lappend failures "$name: $count pins over their transition limit, worst $pin $value ps against $limit"
+      } else {
+        puts "      slew: no pin over its limit"
+      }
     }
   }
 
@@ -660,14 +690,15 @@ proc main {arguments} {
   if {$self_test} {
     set caught_annotation [llength [lsearch -all $failures "*loaded nets have no parasitics*"]]
     set caught_setup [llength [lsearch -all $failures "*setup slack*"]]
+    set caught_slew [llength [lsearch -all $failures "*transition limit*"]]
     foreach failure $failures {
       puts "  $failure"
     }
-    if {$caught_annotation && $caught_setup} {
-      puts "PASS self-test: a copy without its SPEF and $::self_test_uncertainty ps of setup uncertainty on clk both fail the check"
+    if {$caught_annotation && $caught_setup && $caught_slew} {
+      puts "PASS self-test: a copy without its SPEF, $::self_test_uncertainty ps of setup uncertainty on clk and a $::self_test_slew ps transition limit each fail the check"
       exit 0
     }
-    fail "self-test: the check did not catch [expr {$caught_annotation ? "" : "the missing SPEF "}][expr {$caught_setup ? "" : "the setup violation"}]"
+    fail "self-test: the check did not catch [expr {$caught_annotation ? "" : "the missing SPEF "}][expr {$caught_setup ? "" : "the setup violation "}][expr {$caught_slew ? "" : "the slew violation"}]"
   }
   if {[llength $failures]} {
     foreach failure $failures {

@@ -25,6 +25,12 @@ lef = "build/cce_rx/cce_rx.lef"
 gds = "build/cce_rx/final.gds"
 lib = { slow = "build/cce_rx/cce_rx_slow.lib", typical = "build/cce_rx/cce_rx_typical.lib", fast = "build/cce_rx/cce_rx_fast.lib" }
 
+# SLEW
+# The partitions' views set no limit on their inputs, so the SDC sets the
+# kit's limit on the whole design.
+[timing]
+max_slew_ns = 0.32
+
 # MODES
 [[mode]]
 name = "func"

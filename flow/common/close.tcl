@@ -130,6 +130,10 @@ global_route -start_incremental {*}$::incremental_route_args
 # that it did not see. The nets that the trim changed are estimated once
 # the extraction is read, and the tree that the check below holds is the
 # trimmed one.
+# The router loads the routed design's guides only while every net has
+# one, and a delay buffer's new net has none, so they are loaded first
+# (route-14's closure stopped on EST-0005).
+grt::have_routes
 set trimmed [clock_trim_apply $trim_plan]
 eco_legalize $cell_record
 set frozen [frozen_state]

@@ -40,6 +40,12 @@ if {$timing_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' timing views carry no transition limit on their inputs,
+# so the kit's 320 ps is set on the whole design. Without it neither repair
+# nor sign-off saw route-13's long nets into the partitions, up to 592 ps
+# at the slow corner on u_bank3's scan_in[0].
+set_max_transition 320 [current_design]
+
 # REFERENCE REGISTERS
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
