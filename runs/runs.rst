@@ -649,3 +649,53 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 after four passes; 0 at sign-off
      - 6 added, 81 moved (0.53%)
      - ``route_13.rst``
+   * - clean-1
+     - ``cce_bank``, ``cce_rx``
+     - ``make signoff`` on a clean clone of a08feb6; both partitions rebuilt, sign-off PASS, 28 passed each
+     - +45.0 and +47.6 at sign-off
+     - 0
+     - +7.7 and +0.9 at sign-off
+     - 0 (bank), 0 (receive)
+     - 0 at sign-off
+     - 3,124.7 and 3,252.0
+     - ``clean_1.rst``
+   * - clean-1
+     - ``cce_top``
+     - placed afresh on clean-1's partitions, tree stage on, closure; sign-off FAIL, 27 passed (slack, clocks, record)
+     - -41.3 at sign-off (1 endpoint)
+     - -41
+     - -5.2 at sign-off (9 endpoints, FF)
+     - not judged
+     - 0 after seven passes; 0 after the closure's 15 passes; 0 at sign-off
+     - 2,581.9 top cells
+     - ``clean_1.rst``
+   * - clean-1 ECO
+     - ``cce_top_eco``
+     - ECO on clean-1's top; sign-off FAIL, 28 passed (slack, clocks, record)
+     - -91.2 at sign-off (2 endpoints)
+     - -99
+     - +18.9 at sign-off (FF)
+     - not judged
+     - 0 after five passes; 0 at sign-off
+     - 77 added, 86 moved (1.04%)
+     - ``clean_1.rst``
+   * - route-14
+     - ``cce_top``
+     - transition limit on the whole design; top from synthesis on route-7 and route-10 views; sign-off of the base in a scratch folder, FAIL (electrical 2 pins, slack, clocks)
+     - -6.7 at sign-off (2 endpoints)
+     - -13
+     - -19.9 at sign-off (34 endpoints, FF)
+     - 2,925
+     - 0 after eight passes
+     - not judged
+     - ``route_14.rst``
+   * - route-14 closed
+     - ``cce_top``
+     - closure stage: clock trim (3 changes), 508 cells added; incremental route stalled
+     - +30.0 estimated after repair
+     - 0 estimated
+     - +20.1 estimated (FF)
+     - not judged
+     - 2,822 after 64 passes, in the spine
+     - not judged
+     - ``route_14.rst``

@@ -13,22 +13,29 @@ top level (`cce_top`), with 28 SRAM macros.
 
 ![Top level routed on the 309.10 x 257.04 um die (route-13, closed): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
-**Status: every level signed off.** The bank (route-7) has SIGNOFF PASS
-with 28 checks passed, the receive partition (route-10) SIGNOFF PASS with
-27, the top (route-13, on those partitions' views, through its closure
-stage) SIGNOFF PASS with 29, `levels` among them, and the ECO revision on
-that top SIGNOFF PASS with 30 (6 cells added and 81 moved, 0.53% against
-2%). The top's closure stage repairs the routed top on its extraction and
-first trims its clock tree there, which took the last port skew and clock
-slew misses of route-13's base. Two items stay open in `signoff/pending`,
-both from the project's own checks: the receive partition's utilization
-(39.2% against 55%) and flat timing across the hierarchy (setup -66.6 ps
-at `scan_in[8]` into `u_bank3` in the functional mode). Flat timing, idle
-power, the reset check and scan shift ran on the final netlists. Figures
-come from the runs named in the table and in `runs/runs.rst`,
-`runs/route_7.rst`, `runs/route_10.rst` and `runs/route_13.rst`;
-route-10's receive partition was built with the scripts of commit 81397d3,
-and route-13's top and its ECO with those of commit 689a735.
+**Status: the partitions are signed off, the top is not.** The bank
+(route-7) has SIGNOFF PASS with 28 checks passed and the receive partition
+(route-10) SIGNOFF PASS with 27, and a clean `make signoff` of commit
+a08feb6 (clean-1, `runs/clean_1.rst`) rebuilt both and signed them off
+again. The top's SDC now sets the kit's 320 ps transition limit on the
+whole design, because the partitions' timing views give their inputs no
+limit and neither the top's repair nor its sign-off had judged the slew of
+a top net where it enters a partition. Under that limit route-13's closed
+top, which a08feb6 had signed off, has 38 partition input pins over at the
+slow corner (592 ps at `u_bank3/scan_in[0]`), and its ECO revision 36;
+both stand in `signoff/pending`, and their other checks pass. Clean-1
+placed the top afresh and missed setup by 41.3 ps at `u_rx/core_reset`,
+hold by 5.2 ps and the clock slew limit at one register. Route-14 built the
+top with the limit: every partition pin now meets it and the flat
+`scan_in[8]` miss is gone, but its base misses setup by 6.7 ps, hold by
+19.9 ps, port skew and clock slew, and its closure stage stalled at 2,822
+route violations in the spine (`runs/route_14.rst`). Open in
+`signoff/pending`: the top's and the ECO's electrical items, the receive
+partition's utilization (39.2% against 55%) and flat timing. Figures come
+from the runs named in the table and in `runs/runs.rst`; route-10's
+receive partition was built with the scripts of commit 81397d3, route-13's
+top and its ECO with those of commit 689a735, clean-1 from a08feb6, and
+route-14 from a08feb6 with this commit's SDC and closure fix.
 The RTL is frozen (see below).
 
 ## Targets and results
@@ -50,21 +57,22 @@ The RTL is frozen (see below).
 | Receive utilization | 55% | 39.2% routed at 104.76 x 143.64 um; listed in `signoff/pending` | route-10, `scripts/check_floorplan.py --final` |
 | Bank route | no DRC violation | 0 after 8 passes (61 min, 6 threads) | route-4, fifth bank route |
 | Receive route | no DRC violation | 0 after 22 passes (38 min, 6 threads) | route-10 |
-| Top route | no DRC violation | 0 after seven passes (21 min, 8 threads); closure's incremental route 0 after seven passes (25 min) | route-13 |
+| Top route | no DRC violation | route-13: 0 after seven passes (21 min, 8 threads), closure's incremental route 0 after seven passes (25 min); clean-1: 0 after seven, closure 0 after fifteen; route-14: 0 after eight passes (56 min, 4 threads), closure 2,822 after 64 passes | route-13, clean-1, route-14 |
 | Bank setup and hold, every mode and corner | not negative | setup +45.0 ps, hold +7.7 ps | route-7 sign-off (as route-4) |
 | Static IR drop, partitions | 0.5% | bank 0.19% (VSS), 0.16% (VDD); receive 0.18% (VSS), 0.17% (VDD) | route-7 and route-10 sign-off |
 | Static IR drop, top | 2.5% | VSS 1.73%, VDD 2.01% at 151.4 mW, the partitions counted at their own runs' power | route-13 sign-off |
 | Bank port skew | 5% of the period (58.8 ps) | 51.3 ps (394 registers) | route-4 sign-off |
 | Scan shift | every chain | bank 2 chains, 3,797 flops; receive 2 chains, 4,057 flops; top 12 chains, 21,629 flops through every partition | route-13 final netlists, `scripts/scan_shift.py` |
-| Top setup and hold, every mode and corner | not negative | setup +12.6 ps (SS), hold +14.4 ps (FF); ECO revision setup +9.1 ps, hold +14.4 ps, `frx_valid` +43.2 ps at the 647 ps budget | route-13 sign-off (closed top and ECO) |
-| Top port skew | 5% of the period (58.8 ps) | 47.9 ps at SS (`queue_write[0]_reg`, 0 of 314 over); clock slew 21.9 ps against 60 | route-13 sign-off |
-| Flat timing, whole design | not negative | setup -66.6 ps (2 endpoints, slow, func, `scan_in[8]` into `u_bank3`), hold +6.0 ps (fast); every partition crossing met | route-13 final netlists, `scripts/flat_timing.tcl` |
+| Top setup and hold, every mode and corner | not negative | route-13 closed: setup +12.6 ps (SS), hold +14.4 ps (FF); its ECO revision setup +9.1 ps, hold +14.4 ps, `frx_valid` +43.2 ps at the 647 ps budget. Clean-1: setup -41.3 ps, hold -5.2 ps; its ECO setup -91.2 ps. Route-14 base: setup -6.7 ps, hold -19.9 ps | route-13, clean-1 and route-14 sign-off |
+| Top slew, every pin | 320 ps (the kit's limit, set in the SDC) | route-13 closed: 38 partition input pins over at SS, 592 ps at `u_bank3/scan_in[0]`; listed in `signoff/pending`. Route-14 base: 2 pins over, 338 ps at `esq_entry[20]` | route-13 and route-14 sign-off |
+| Top port skew | 5% of the period (58.8 ps) | route-13 closed: 47.9 ps at SS (`queue_write[0]_reg`, 0 of 314 over), clock slew 21.9 ps against 60; clean-1: 56.5 ps, clock slew 138.8 ps at one register; route-14 base: 89.7 ps at one register, clock slew 106.5 ps | route-13, clean-1 and route-14 sign-off |
+| Flat timing, whole design | not negative, no pin over its transition limit | route-13 closed: setup -66.6 ps (2 endpoints, slow, func, `scan_in[8]` into `u_bank3`), hold +6.0 ps (fast), 38 pins over (592 ps); clean-1: setup -31.0 ps, hold -12.2 ps; route-14 base: setup -6.7 ps (the top's own path), hold -24.6 ps (slow) and -19.9 ps (fast), 3 pins over (338 ps) | route-13, clean-1 and route-14 netlists, `scripts/flat_timing.tcl` |
 | Global route overflow after the tree | none | bank 0 (44.1% usage, route-4), receive 0 (route-10); top 3,673 after five rounds, left to the detailed route, which ends with none (route-13) | route-10, route-13 |
 | Outline | about 1.2:1 | 309.10 x 257.04 um (1.20:1) | `flow/cce_top/config.mk` |
 | Plain channels | at most 12 um | 11.99 um (spine); 7.7 um east channel since the east strip | `scripts/check_floorplan.py` |
 | SLVT share | at most 35% | bank 6.3%, receive 16.6%, top 16.2% (2,661 of 16,376 cells), routed | route-4, route-10, route-13 |
 | Idle standard-cell power | at most 15% of full load | 11.4% (4.113 mW idle, 35.972 mW full load, typical corner, extracted parasitics); every root gate closed and every SRAM disabled in the idle window | route-13 final netlists, `scripts/idle_power.py` |
-| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks); receive: PASS (27 checks); top: PASS (29 checks); ECO: PASS (30 checks) | route-7, route-10 and route-13 runs |
+| Sign-off, every level | SIGNOFF PASS | bank: PASS (28 checks, route-7; clean-1 PASS); receive: PASS (27 checks, route-10; clean-1 PASS, 28); top: OPEN (28 passed, electrical pending) on route-13's closed top under the transition limit, FAIL on clean-1 (27 passed); ECO: OPEN (29 passed, electrical pending) on route-13's ECO, FAIL on clean-1 (28 passed) | route-7, route-10, route-13 runs recorded at this commit, `runs/clean_1.rst` |
 
 Figures that rest on the SRAMs' typical-only views or on placement
 parasitics are estimates.
@@ -83,21 +91,36 @@ a reason from a report, a review or a failing test.
 - Receive partition: signed off at 104.76 x 143.64 um (route-10), where
   its utilization is 39.2% against 55% (review findings F8 to F10). Hold
   passes by 0.9 ps at the typical corner.
-- Flat timing misses by 66.6 ps at `scan_in[8]` into `u_bank3`'s first
-  scan register in the functional mode, where `scan_en` is held low: the
-  bank's hold buffer on its scan input takes 479 ps at the slow corner, and
-  the flat run's reference register, the whole design's, comes later than
-  the top's own. Sign-off, which times the top on the partitions' views,
-  passes that path.
+- The top is not signed off. Route-13's closed top misses only the new
+  transition limit at 38 partition pins. The top is not reproduced by a
+  clean build: clean-1's misses setup, hold and clock slew, and route-14's
+  base, built with the limit, misses setup by 6.7 ps, hold by 19.9 ps, port
+  skew (89.7 ps at one register) and clock slew (106.5 ps at
+  `device_id[3]_reg`), all of which its closure stage planned and repaired
+  on its estimate.
+- The closure stage's incremental route did not converge on route-14's
+  top: 508 added cells, 2,822 violations left in the spine, as route-12's
+  stalled at 208 there. Its slew repair on extracted wires reads the
+  global-route margin of 35% (161 buffers on route-14's top), and its
+  retry of a pin without access point destroys that pin's whole net (101
+  pins on route-14's). The stage also does not repair again after its
+  route: on clean-1 it read the -41.3 ps and -5.2 ps that sign-off found.
+- The receive partition's clock pin was left on a tree net of the top in
+  route-13 and clean-1, 48 fF of wire from its driver with 285 ps of slew
+  at the pin, because no tap that the tree stage tried came nearer the
+  target arrival; the view then charges 162 ps of setup at `core_reset`.
+  The transition limit does not catch it, as 285 ps is under 320.
+- The closure's clock trim moves registers off trunk nets but not a
+  register with high slew at the end of a leaf net (clean-1's
+  `u_packer.in_flight[27]_reg`, 138.8 ps).
+- Flat timing on route-13 missed by 66.6 ps at `scan_in[8]` into
+  `u_bank3`'s first scan register: the top's net into the bank had 592 ps
+  of slew, and the bank's hold buffer behind it took 479 ps instead of
+  107 ps. On route-14's base that path has margin.
 - Route-13's top was placed on route-7's receive views: the flow's make
   rules compare dates, and the newer receive views were dated back so that
-  route-12's and route-13's runs kept that placement. A clean `make`
-  places the top again on the current views.
-- The closure stage's slew repair on extracted wires reads the top's
-  global-route slew margin of 35%, wider than the extraction needs (197
-  buffers on route-13's top). Its detailed route retries a pin without
-  access point by destroying that pin's whole net, which left route-12's
-  closure at 208 violations; route-13's did not meet it.
+  route-12's and route-13's runs kept that placement. Clean-1 placed the
+  top again on the current views.
 - Every `make final-*` streams the partitions' GDS again, because the
   flow's GDS rule has a phony prerequisite, and the new file's date makes
   the top's `levels` check and the partitions' power at the top depend on a
