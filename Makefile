@@ -1,18 +1,36 @@
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
 PARTITIONS = cce_bank cce_rx
 LEVELS = $(PARTITIONS) cce_top
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS = 8
 
 # The platform sets its own list, so DFFHQx4 (which has no scan twin) is
 # barred here on the flow's command line. The flow's own makefile misses
 # some intermediate files when run in parallel, so each run is serial.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# THREADS
+# Each level runs on a fixed number of threads, which NUM_CORES on the
+# command line does not change, so that every build of a level from the same
+# inputs gives the same database.
+threads_cce_bank = 7
+threads_cce_rx = 7
+threads_cce_top = 8
+
 orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
+  FLOW_VARIANT=base NUM_CORES=$(threads_$(1)) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
 results = build/$(1)/results/asap7/$(1)/base
+
+# CONTENT STAMPS
+# The flow decides by dates, so the project's own steps decide by content: a
+# step runs when the digest of its inputs differs from the one kept in its
+# stamp file, and a result that comes out the same as before is not
+# replaced, so that its date does not restart the steps that read it.
+digest = $$(cat $(1) | sha1sum | cut -c1-40)
+stale = [ ! -e $(1) ] || [ "$$(cat $(1))" != "$(call digest,$(2))" ]
+stamp = echo $(call digest,$(2)) > $(1)
+replace_if_changed = if cmp -s $(1) $(2); then rm -f $(1); else mv -f $(1) $(2); fi
 
 # The flow tracks its inputs but not the project's hook scripts. A stage is
 # removed, so that the run restarts there, when the content of one of its
@@ -37,7 +55,8 @@ all: $(addprefix place-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%:
 	$(call restart_after,$*,1_1_yosys_canonicalize.rtlil,flow/synth/synth.tcl)
 	$(call orfs,$*) $(CURDIR)/$(call results,$*)/1_2_yosys.v
-	cp $(call results,$*)/1_2_yosys.v build/$*/synth.v
+	cp $(call results,$*)/1_2_yosys.v build/$*/synth.v.new
+	$(call replace_if_changed,build/$*/synth.v.new,build/$*/synth.v)
 	@awk '/cells$$/ { print "$*: " $$1 " cells" }' build/$*/reports/asap7/$*/base/synth_stat.txt | tail -1
 
 # FLOORPLAN
@@ -91,12 +110,19 @@ VIEW_CORNERS = slow typical fast
 # A level with a closure stage takes its routed views from that stage's
 # variant.
 view_variant = $(if $(and $(filter $(1),$(CLOSED_LEVELS)),$(filter 6_final,$(ABSTRACT_STAGE))),close,base)
+view_inputs = build/$(1)/results/asap7/$(1)/$(call view_variant,$(1))/$(ABSTRACT_STAGE).odb \
+  flow/common/abstract.tcl flow/sdc/$(1).sdc
+view_files = $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_slow.clock $(1)_typical.clock $(1)_fast.clock
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(ABSTRACT_NEEDS)-%
-	@if [ ! build/$*/$*.lef -nt build/$*/results/asap7/$*/$(call view_variant,$*)/$(ABSTRACT_STAGE).odb ] \
-	  || [ flow/common/abstract.tcl -nt build/$*/$*.lef ]; then \
+	@if $(call stale,build/$*/views.inputs,$(call view_inputs,$*)); then \
+	  rm -rf build/$*/views.new && mkdir -p build/$*/views.new && \
 	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,$*) FLOW_VARIANT=$(call view_variant,$*) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
-	    ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$(corner) &&) true; \
+	    ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$(corner) VIEW_DIR=$(CURDIR)/build/$*/views.new &&) \
+	  for file in $(call view_files,$*); do \
+	    $(call replace_if_changed,build/$*/views.new/$$file,build/$*/$$file); \
+	  done && \
+	  $(call stamp,build/$*/views.inputs,$(call view_inputs,$*)); \
 	fi
 
 # ROUTE AND FINISH
@@ -111,9 +137,21 @@ $(addprefix final-,$(LEVELS)): final-%: place-%
 	rm -f build/$*/objects/asap7/$*/base/klayout.lyt
 	$(call restart_after,$*,4_1_cts.odb,flow/common/finish.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/clock_balance.tcl flow/scan/restitch.tcl flow/common/legalize.tcl $(wildcard flow/$*/partition_clocks.tcl flow/$*/pre_cts.tcl flow/$*/post_cts.tcl))
 	$(call restart_after,$*,5_1_grt.odb,flow/common/route.mk flow/common/pre_global_route.tcl flow/common/legalize.tcl $(call named_in_config,$*,congested_route) $(wildcard flow/$*/pre_global_route.tcl))
-	$(call orfs,$*) finish
+	$(call orfs,$*) $(CURDIR)/build/$*/logs/asap7/$*/base/6_report.log
+	@if $(call stale,build/$*/gds.inputs,$(call gds_inputs,$*)); then \
+	  $(call orfs,$*) do-gds && $(call stamp,build/$*/gds.inputs,$(call gds_inputs,$*)); \
+	fi
 	$(if $(filter $*,$(CLOSED_LEVELS)),$(MAKE) close-$*, \
-	  cp $(call results,$*)/6_final.odb build/$*/final.odb && cp $(call results,$*)/6_final.gds build/$*/final.gds)
+	  cp $(call results,$*)/6_final.odb build/$*/final.odb.new && \
+	  $(call replace_if_changed,build/$*/final.odb.new,build/$*/final.odb) && \
+	  cp $(call results,$*)/6_final.gds build/$*/final.gds.new && \
+	  $(call replace_if_changed,build/$*/final.gds.new,build/$*/final.gds))
+
+# The flow streams the GDS again at every run, because its rule names a
+# phony check as a prerequisite, and each new stream carries a new date in
+# its header. The project streams it only when the routed design or a
+# partition's GDS has changed.
+gds_inputs = $(call results,$(1))/6_final.def $(if $(filter cce_top,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/final.gds))
 
 # POST-ROUTE CLOSURE
 # The flow's last repair works on global-route parasitics. A level named
@@ -129,19 +167,20 @@ CLOSED_LEVELS = cce_top
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-  FLOW_VARIANT=close NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
+  FLOW_VARIANT=close NUM_CORES=$(threads_$(1)) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
 
+close_inputs = $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds flow/common/close.tcl \
+  flow/common/eco.tcl flow/common/clock_trim.tcl flow/sdc/$(1).sdc
 .PHONY: $(addprefix close-,$(LEVELS))
 $(addprefix close-,$(LEVELS)): close-%:
-	@if [ ! build/$*/final.odb -nt $(call results,$*)/6_final.odb ] \
-	  || [ flow/common/close.tcl -nt build/$*/final.odb ] || [ flow/common/eco.tcl -nt build/$*/final.odb ] \
-	  || [ flow/common/clock_trim.tcl -nt build/$*/final.odb ]; then \
+	@if $(call stale,build/$*/close.inputs,$(call close_inputs,$*)) || [ ! -e build/$*/final.odb ]; then \
 	  mkdir -p $(call closed,$*) && \
 	  cp $(call results,$*)/6_final.odb $(call closed,$*)/close_base.odb && \
 	  $(call orfs_close,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/close.tcl RUN_LOG_NAME_STEM=close && \
 	  $(call orfs_close,$*) do-6_report do-gds && \
 	  cp $(call closed,$*)/6_final.odb build/$*/final.odb && \
-	  cp $(call closed,$*)/6_final.gds build/$*/final.gds; \
+	  cp $(call closed,$*)/6_final.gds build/$*/final.gds && \
+	  $(call stamp,build/$*/close.inputs,$(call close_inputs,$*)); \
 	fi
 
 # ECO
@@ -154,11 +193,21 @@ ECO_HOME = build/cce_top_eco
 ECO_RESULTS = $(ECO_HOME)/results/asap7/cce_top/eco
 orfs_eco = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cce_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_HOME) \
-  FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FABRIC_DELAY=647 $(ORFS_ARGS)
+  FLOW_VARIANT=eco NUM_CORES=$(threads_cce_top) DONT_USE_CELLS='$(DONT_USE)' FABRIC_DELAY=$(ECO_FABRIC_BUDGET) $(ORFS_ARGS)
 
 .PHONY: eco-cce_top
+eco_inputs = build/cce_top/final.odb build/cce_top/synth.v flow/cce_top/eco.tcl flow/common/eco.tcl \
+  flow/sdc/cce_top.sdc $(wildcard eco/*)
 eco-cce_top:
 	@test -e build/cce_top/final.odb || { echo "eco-cce_top: build/cce_top/final.odb, the routed base top, is missing"; exit 1; }
+	@if $(call stale,$(ECO_HOME)/eco.inputs,$(eco_inputs)) || [ ! -e $(ECO_HOME)/final.odb ]; then \
+	  $(MAKE) eco-run && $(call stamp,$(ECO_HOME)/eco.inputs,$(eco_inputs)); \
+	fi
+	scripts/eco_cells.py build/cce_top/final.odb $(ECO_HOME)/final.odb > $(ECO_HOME)/cells.txt; \
+	  status=$$?; grep -v '^\[INFO' $(ECO_HOME)/cells.txt; exit $$status
+
+.PHONY: eco-run
+eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp build/cce_top/final.odb $(ECO_RESULTS)/eco_base.odb
 	cp build/cce_top/synth.v $(ECO_HOME)/synth.v
@@ -166,8 +215,6 @@ eco-cce_top:
 	$(orfs_eco) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_HOME)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_HOME)/final.gds
-	scripts/eco_cells.py build/cce_top/final.odb $(ECO_HOME)/final.odb > $(ECO_HOME)/cells.txt; \
-	  status=$$?; grep -v '^\[INFO' $(ECO_HOME)/cells.txt; exit $$status
 
 # BUMPS
 # The top's supply feed points for the drop analysis, one group a bump,
@@ -184,14 +231,15 @@ $(BUMPS): scripts/bump_sources.py flow/cce_top/pdn.tcl flow/cce_top/config.mk
 # whatever an earlier one gave, and the target fails if any of them failed.
 .PHONY: signoff
 signoff: bumps
-	$(MAKE) $(addprefix final-,$(PARTITIONS))
+	$(MAKE) -j 2 $(addprefix final-,$(PARTITIONS))
 	$(MAKE) final-cce_top
 	$(MAKE) eco-cce_top
 	status=0; \
 	for level in $(LEVELS) cce_top_eco; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -230,9 +278,17 @@ checks-power:
 	scripts/idle_power.py --self-test --out build/power/self-test
 	scripts/idle_power.py $(foreach level,$(LEVELS),$(call final_netlist,$(level))) --out build/power/idle
 
+# The sign-off's port check binds the specification's 530 ps fabric entry,
+# which comes first, so the ECO's own 647 ps is held by a script of ours,
+# with the FABRIC_DELAY that the ECO's sign-off gives its SDC.
+ECO_FABRIC_BUDGET = 647
+ECO_SIGNOFF_FABRIC_DELAY := $(shell sed -n 's/.*FABRIC_DELAY = "\([0-9]*\)".*/\1/p' signoff/cce_top_eco.toml)
 checks-eco:
 	scripts/eco_cells.py --self-test
 	scripts/eco_cells.py build/cce_top/final.odb build/cce_top_eco/final.odb
+	scripts/eco_budget.tcl --self-test --netlist build/cce_top/synth.v --out build/eco_budget/self-test
+	scripts/eco_budget.tcl --netlist build/cce_top_eco/synth.v --budget $(ECO_FABRIC_BUDGET) \
+	  --fabric-delay $(or $(ECO_SIGNOFF_FABRIC_DELAY),missing) --out build/eco_budget/eco
 
 # MODELS AND BENCH
 .PHONY: model bench
@@ -275,3 +331,5 @@ ci-early:
 ci-floorplan:
 	scripts/check_floorplan.py --self-test
 	scripts/check_floorplan.py cce_bank build/cce_bank/placed.odb
+
+include flow/handoff.mk

@@ -6,6 +6,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ABSTRACT_STAGE)
 set view_corner $::env(CORNERS)
+set view_dir $::env(WORK_HOME)
+if { [info exists ::env(VIEW_DIR)] } {
+  set view_dir $::env(VIEW_DIR)
+}
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,13 +31,13 @@ set_clock_latency -source 0 [all_clocks]
 
 # The mean clock arrival at the registers, which sign-off counts port
 # budgets from, for the top's clock tree.
-set means [open $::env(WORK_HOME)/$::env(DESIGN_NAME)_$view_corner.clock w]
+set means [open $view_dir/$::env(DESIGN_NAME)_$view_corner.clock w]
 foreach clock {clk ring_clk} {
   puts $means "$clock [mean_clock_arrival $clock]"
 }
 close $means
 
-write_timing_model -scene $view_corner $::env(WORK_HOME)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 if { $view_corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(WORK_HOME)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }

@@ -145,7 +145,11 @@ if { $::env(TRIAL_ROUTE) } {
   set congestion $::env(REPORTS_DIR)/place_congestion.rpt
   file delete $congestion
   utl::teeStringBegin
-  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion
+  # The level's own congestion rounds: the top's route takes five, and 30
+  # held its placement report for over 20 minutes.
+  set rounds 30
+  regexp -- {-congestion_iterations\s+(\d+)} $::env(GLOBAL_ROUTE_ARGS) match rounds
+  global_route -allow_congestion -congestion_iterations $rounds -congestion_report_file $congestion
   set route_log [utl::teeStringEnd]
   set overflow 0
   if { [file exists $congestion] } {
