@@ -16,7 +16,7 @@
 set block [ord::get_db_block]
 set ::clock_buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set ::partition_halo [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
-set arrival_tolerance 10.0
+set ::arrival_tolerance 10.0
 set ::buffer_step 25.0                                 ;# a BUFx24 stage at the slow corner
 set buffer_step $::buffer_step
 
@@ -102,9 +102,9 @@ proc place_clock_buffer { name net x y } {
   return [list $buffer $output]
 }
 
-proc tap_clock { inst tap extra } {
+proc tap_clock { inst pin tap extra } {
   set block [ord::get_db_block]
-  set clock_pin [$inst findITerm clk]
+  set clock_pin [$inst findITerm $pin]
   set macro_box [$inst getBBox]
   set pin_box [$clock_pin getBBox]
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
@@ -122,11 +122,11 @@ proc tap_clock { inst tap extra } {
   set name [$inst getName]
   for { set step 1 } { $step <= $steps } { incr step } {
     set y [expr { round($trunk_y + ($pin_y - $trunk_y) * $step / double($steps)) }]
-    lassign [place_clock_buffer "partition_clock_${name}_$step" $net $trunk_x $y] buffer net
+    lassign [place_clock_buffer "partition_clock_${name}_${pin}_$step" $net $trunk_x $y] buffer net
     lappend added $buffer $net
   }
   for { set step 0 } { $step <= $extra } { incr step } {
-    lassign [place_clock_buffer "partition_clock_${name}_pin$step" $net $side_x $pin_y] buffer net
+    lassign [place_clock_buffer "partition_clock_${name}_${pin}_pin$step" $net $side_x $pin_y] buffer net
     lappend added $buffer $net
   }
   $clock_pin connect $net
@@ -134,8 +134,8 @@ proc tap_clock { inst tap extra } {
   return $added
 }
 
-proc untap_clock { inst net added } {
-  [$inst findITerm clk] connect $net
+proc untap_clock { inst pin net added } {
+  [$inst findITerm $pin] connect $net
   foreach { output buffer } [lreverse $added] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
@@ -416,75 +416,214 @@ proc port_inputs { inst } {
   return $nets
 }
 
-set port_partition_lead 30.0
+set ::port_partition_lead 30.0
 set ::port_neighbour_distance [expr { 20 * [$block getDbUnitsPerMicron] }]
-set top_mean [mean_clock_arrival clk slow]
 
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set clock_pin [$inst findITerm clk]
-  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
-    continue
-  }
-  set name [$inst getName]
-  set net [$clock_pin getNet]
-  set target [expr { $top_mean - [partition_mean [[$inst getMaster] getName] clk] }]
-  set fabric [port_inputs $inst]
-  if { [llength $fabric] > 0 } {
-    set target [expr { $target - $port_partition_lead }]
-    foreach fabric_net $fabric {
-      $fabric_net setDoNotTouch 1
+# RING CLOCK PINS
+# The top's SDC counts the ring ports from the mean arrival of the top's own
+# ring registers, and the flat analysis from the mean over the whole design.
+# With the partitions' ring pins left where the tree builder put them, the
+# two disagreed, and route-14's flat hold at ring_in_data[7] into the ring
+# node read -24.6 ps where the top's sign-off passed. Each partition's ring
+# pin is therefore moved to the top's mean as its clk pin is, so that both
+# analyses count from the same arrival. The scan inputs of the odd chains
+# then take their hold buffers at the top's repair.
+proc match_partition_pins { clock pin_name } {
+  set block [ord::get_db_block]
+  set top_mean [mean_clock_arrival $clock slow]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
     }
-  }
-  set arrival [slow_arrival $name/clk]
-  lassign [partition_input_slacks $inst] hold setup
-  utl::info FLW 992 [format "%s/clk at %.1f ps from %s, target %.1f ps: input hold %.1f ps, setup %.1f ps." \
-    $name $arrival [$net getName] $target $hold $setup]
-  if { abs($arrival - $target) <= $arrival_tolerance } {
-    continue
-  }
-
-  # The tap chain's own delay is learnt from each trial.
-  set trunk [trunk_nets [$block findBTerm clk]]
-  set overhead 100.0
-  set best [list $net 0 $arrival]
-  set tried {}
-  for { set trial 0 } { $trial < 6 } { incr trial } {
-    set choice {}
-    foreach entry $trunk {
-      lassign $entry candidate candidate_arrival
-      if { $choice == {} || abs($candidate_arrival + $overhead - $target) < abs([lindex $choice 1] + $overhead - $target) } {
-        set choice $entry
+    set clock_pin [$inst findITerm $pin_name]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      continue
+    }
+    set name [$inst getName]
+    set net [$clock_pin getNet]
+    set target [expr { $top_mean - [partition_mean [[$inst getMaster] getName] $clock] }]
+    if { $clock == "clk" } {
+      set fabric [port_inputs $inst]
+      if { [llength $fabric] > 0 } {
+        set target [expr { $target - $::port_partition_lead }]
+        foreach fabric_net $fabric {
+          $fabric_net setDoNotTouch 1
+        }
       }
     }
-    lassign $choice tap tap_arrival
-    set extra [expr { max(0, int(round(($target - $tap_arrival - $overhead) / $buffer_step))) }]
-    if { [lsearch -exact $tried "$tap $extra"] >= 0 } {
-      break
-    }
-    lappend tried "$tap $extra"
-    set added [tap_clock $inst $tap $extra]
-    set moved [slow_arrival $name/clk]
-    untap_clock $inst $net $added
-    set overhead [expr { $moved - $tap_arrival - $extra * $buffer_step }]
-    utl::info FLW 993 [format "%s/clk from %s with %d delay buffers: %.1f ps." $name [$tap getName] $extra $moved]
-    if { abs($moved - $target) < abs([lindex $best 2] - $target) } {
-      set best [list $tap $extra $moved]
-    }
-    if { abs($moved - $target) <= $arrival_tolerance } {
-      break
-    }
-  }
+    set arrival [slow_arrival $name/$pin_name]
+    lassign [partition_input_slacks $inst] hold setup
+    utl::info FLW 992 [format "%s/%s at %.1f ps from %s, target %.1f ps: input hold %.1f ps, setup %.1f ps." \
+      $name $pin_name $arrival [$net getName] $target $hold $setup]
 
-  lassign $best tap extra moved
-  if { $tap != $net } {
-    tap_clock $inst $tap $extra
+    # Every pin gets a buffer of its own beside it, even when its arrival is
+    # already near the target. In route-13 and clean-1 no tap came nearer
+    # than the tree's own net, and u_rx/clk stayed on a tree net of 48 fF
+    # with 285 ps of slew, which the view's setup time for core_reset turned
+    # into 162 ps. The tap chain's own delay is learnt from each trial.
+    set trunk [trunk_nets [$block findBTerm $clock]]
+    set overhead 100.0
+    set best {}
+    set tried {}
+    for { set trial 0 } { $trial < 6 } { incr trial } {
+      set choice {}
+      foreach entry $trunk {
+        lassign $entry candidate candidate_arrival
+        if { $choice == {} || abs($candidate_arrival + $overhead - $target) < abs([lindex $choice 1] + $overhead - $target) } {
+          set choice $entry
+        }
+      }
+      if { $choice == {} } {
+        set choice [list $net [slow_arrival "[[[driver_of $net] getInst] getName]/[[[driver_of $net] getMTerm] getName]"]]
+      }
+      lassign $choice tap tap_arrival
+      set extra [expr { max(0, int(round(($target - $tap_arrival - $overhead) / $::buffer_step))) }]
+      if { [lsearch -exact $tried "$tap $extra"] >= 0 } {
+        break
+      }
+      lappend tried "$tap $extra"
+      set added [tap_clock $inst $pin_name $tap $extra]
+      set moved [slow_arrival $name/$pin_name]
+      untap_clock $inst $pin_name $net $added
+      set overhead [expr { $moved - $tap_arrival - $extra * $::buffer_step }]
+      utl::info FLW 993 [format "%s/%s from %s with %d delay buffers: %.1f ps." $name $pin_name [$tap getName] $extra $moved]
+      if { $best == {} || abs($moved - $target) < abs([lindex $best 2] - $target) } {
+        set best [list $tap $extra $moved]
+      }
+      if { abs($moved - $target) <= $::arrival_tolerance } {
+        break
+      }
+    }
+
+    lassign $best tap extra moved
+    tap_clock $inst $pin_name $tap $extra
     remove_unloaded $net
     estimate_parasitics -placement
     lassign [partition_input_slacks $inst] hold setup
-    utl::info FLW 994 [format "%s/clk at %.1f ps from %s with %d delay buffers: input hold %.1f ps, setup %.1f ps." \
-      $name [slow_arrival $name/clk] [$tap getName] $extra $hold $setup]
+    utl::info FLW 994 [format "%s/%s at %.1f ps from %s with %d delay buffers, slew %.1f ps: input hold %.1f ps, setup %.1f ps." \
+      $name $pin_name [slow_arrival $name/$pin_name] [$tap getName] $extra [get_property [get_pins $name/$pin_name] slew_max] $hold $setup]
   }
+}
+
+match_partition_pins clk clk
+match_partition_pins ring_clk ring_clk
+
+# REGISTERS ON TRUNK NETS
+# A register that the tree builder left on a net which also drives tree
+# buffers or clock gates can see the trunk's slew: route-14's
+# device_id[3]_reg had 106.5 ps at the typical corner against 60 ps. Such a
+# register joins the nearest leaf net within 20 um below the same clock
+# gate (or the same ungated root), and only when its estimated slew at the
+# slow corner is over 50 ps, so that the normal mix of registers and gates
+# on a short leaf stays as built. A leaf below another gate would change
+# when the register is clocked.
+proc gating_root { net } {
+  for { set level 0 } { $level < 32 } { incr level } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net == "NULL" } {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc join_nearest_leaves { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { 20 * $dbu }]
+  set slew_limit 50.0
+  set leaves {}
+  set stranded {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set registers {}
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_register $inst] } {
+        lappend registers $iterm
+      } elseif { [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] } {
+        incr tree_loads
+      }
+    }
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set root [gating_root $net]
+    if { $root == "NULL" } {
+      continue
+    }
+    if { $tree_loads == 0 } {
+      lappend leaves [list $net $root {*}[[$driver getInst] getLocation]]
+    } else {
+      foreach iterm $registers {
+        lappend stranded [list $iterm $root]
+      }
+    }
+  }
+
+  set moved 0
+  foreach entry $stranded {
+    lassign $entry iterm root
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max]
+    if { $slew <= $slew_limit } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_root leaf_x leaf_y
+      if { $leaf_root != $root } {
+        continue
+      }
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $distance <= $reach && ($nearest == {} || $distance < [lindex $nearest 1]) } {
+        set nearest [list $leaf_net $distance]
+      }
+    }
+    if { $nearest == {} } {
+      utl::info FLW 988 [format "%s/CLK: %.1f ps on the trunk net %s, with no leaf of its gate within reach." \
+        [[$iterm getInst] getName] $slew [[$iterm getNet] getName]]
+      continue
+    }
+    lassign $nearest leaf_net distance
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    utl::info FLW 990 [format "%s/CLK: %.1f ps on the trunk net %s, to the leaf net %s, %.1f um away." \
+      [[$iterm getInst] getName] $slew [$old_net getName] [$leaf_net getName] [expr { double($distance) / $dbu }]]
+    incr moved
+  }
+  utl::info FLW 991 "$moved registers moved from trunk nets to leaf nets."
+}
+
+join_nearest_leaves
+estimate_parasitics -placement
+
+# CLOCK SLEW AT THE REGISTERS
+# Reported for the run record: sign-off's limit is 60 ps at the typical
+# corner, and the slow corner's estimate here reads higher.
+set slow_slews {}
+foreach pin [get_pins -quiet */CLK] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if { [is_register $inst] } {
+    lappend slow_slews [list [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+set slow_slews [lsort -real -decreasing -index 1 $slow_slews]
+foreach entry [lrange $slow_slews 0 4] {
+  utl::info FLW 989 [format "Clock slew at the slow corner: %.1f ps at %s." [lindex $entry 1] [lindex $entry 0]]
 }

@@ -98,6 +98,22 @@ proc trim_port_registers { clock_name } {
   return [dict keys $registers]
 }
 
+# The net above a chain of buffers: a clock gate's output or the clock
+# port's net.
+proc trim_gating_root { net } {
+  for { set level 0 } { $level < 32 } { incr level } {
+    set driver [trim_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net == "NULL" } {
+      return NULL
+    }
+  }
+  return NULL
+}
+
 # Registers below a tree net, through buffers.
 proc trim_registers_below { net } {
   set registers {}
@@ -130,6 +146,9 @@ proc clock_trim_plan { clock_name margin path } {
   set plan {}
 
   # REGISTERS ON TRUNK NETS
+  # A register joins only a leaf below the same clock gate, or the same
+  # ungated root, because a leaf below another gate would change when it is
+  # clocked.
   set leaves {}
   set stranded {}
   foreach net [$block getNets] {
@@ -156,16 +175,27 @@ proc clock_trim_plan { clock_name margin path } {
     if { [llength $registers] == 0 } {
       continue
     }
+    set root [trim_gating_root $net]
+    if { $root == "NULL" } {
+      continue
+    }
     if { $tree_loads == 0 } {
-      lappend leaves $net
+      lappend leaves [list $net $root]
     } else {
-      lappend stranded {*}$registers
+      foreach iterm $registers {
+        lappend stranded [list $iterm $root]
+      }
     }
   }
-  foreach iterm $stranded {
+  foreach entry $stranded {
+    lassign $entry iterm root
     lassign [[$iterm getInst] getLocation] x y
     set nearest {}
-    foreach leaf $leaves {
+    foreach entry $leaves {
+      lassign $entry leaf leaf_root
+      if { $leaf_root != $root } {
+        continue
+      }
       lassign [[[trim_driver $leaf] getInst] getLocation] leaf_x leaf_y
       set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
       if { $nearest == {} || $distance < [lindex $nearest 1] } {
