@@ -107,20 +107,33 @@ proc eco_release { held } {
 # LEGALIZATION
 # Cells that are as they were stand LOCKED while the placer legalizes, so
 # that only new, moved and resized cells move, and are PLACED again after it.
-proc eco_legalize { record } {
+# A changed cell keeps a site clear on each side: route-14's closure put one
+# against present[41]_reg, whose SE pin then had no access point (DRT-1231).
+set ::eco_padding_sites 1
+proc eco_legalize { record { wide {} } } {
   set held {}
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [eco_is_own_cell $inst] \
-      && [eco_is_unchanged $record $inst] } {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+    if { [$inst getPlacementStatus] == "PLACED" && [eco_is_own_cell $inst] } {
+      if { [eco_is_unchanged $record $inst] } {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      } else {
+        lappend changed $inst
+      }
     }
+  }
+  foreach inst $changed {
+    dpl::set_padding_inst $inst $::eco_padding_sites $::eco_padding_sites
+  }
+  foreach inst $wide {
+    dpl::set_padding_inst $inst 4 4
   }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  utl::info FLW 971 "Legalized with [llength $held] cells held in place."
+  utl::info FLW 971 "Legalized with [llength $held] cells held in place, [llength $changed] padded."
 }
 
 # ROUTES TO REDO
@@ -162,40 +175,95 @@ proc eco_unroute { nets } {
 
 # ROUTING AND FILL
 # An ECO's detailed route on a routed block can stop with DRT-1231, a pin
-# without access point, on a net that it was not given: on the bank, a scan
-# enable pin 24 um from the nearest changed cell, seven minutes in. The
-# wires of the nets named are then destroyed too and the route run again.
-proc eco_detailed_route { } {
+# without access point. When changed cells stand beside the pin's cell,
+# they are legalized again with a wider clearance and their nets routed
+# again, and the route starts over. No net is ripped up for it: on route-14's
+# top the old retry destroyed the 101-pin scan enable net of present[41]_reg
+# and the route stalled. A pin with no changed cell beside it stops the
+# stage.
+proc eco_pins_without_access { log } {
+  set pins {}
+  foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+    if { $iterm == "NULL" } {
+      set iterm [[ord::get_db_block] findITerm $pin]
+    }
+    if { $iterm == "NULL" } {
+      utl::error FLW 976 "The pin $pin named by DRT-1231 is not in the design."
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc eco_clear_pin_access { record pins } {
+  set block [ord::get_db_block]
+  set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set crowding {}
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    foreach inst [eco_changed_cells $record] {
+      set other [$inst getBBox]
+      if { [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] \
+        && [$other xMin] < [$box xMax] + $reach && [$other xMax] > [$box xMin] - $reach } {
+        lappend crowding $inst
+      }
+    }
+  }
+  set crowding [lsort -unique $crowding]
+  if { [llength $crowding] == 0 } {
+    return {}
+  }
+  set nets {}
+  foreach inst $crowding {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  eco_legalize $record $crowding
+  utl::info FLW 977 "[llength $crowding] changed cells beside pins without access legalized again."
+  return [lsort -unique $nets]
+}
+
+proc eco_detailed_route { { record {} } } {
   for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1 } message]
+      -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 \
+      -droute_end_iter $::eco_route_passes -verbose 1 } message]
     set log [utl::teeStringEnd]
     if { !$failed } {
       return
     }
-    set nets {}
-    foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-        lappend nets [$iterm getNet]
-      }
-    }
-    if { [llength $nets] == 0 } {
+    set pins [eco_pins_without_access $log]
+    if { [llength $pins] == 0 || $record == {} } {
       error $message
     }
-    utl::warn FLW 974 "Detailed route attempt $attempt stopped at [llength $nets] pins without access."
-    eco_unroute [lsort -unique $nets]
+    global_route -start_incremental {*}$::incremental_route_args
+    set nets [eco_clear_pin_access $record $pins]
+    if { [llength $nets] == 0 } {
+      utl::error FLW 974 "[llength $pins] pins without access point, [[lindex $pins 0] getName] first,\
+        and no changed cell beside them."
+    }
+    eco_unroute $nets
+    global_route -end_incremental {*}$::incremental_route_args
+    utl::warn FLW 978 "Detailed route attempt $attempt stopped at [llength $pins] pins without access."
   }
   utl::error FLW 975 "The ECO's detailed route stopped three times."
 }
 
-proc eco_route { } {
+# A stalled route keeps its count from pass to pass, so the passes are
+# bounded: route-14's closure stood at 2,822 violations from the eighth
+# pass to the 64th.
+set ::eco_route_passes 30
+proc eco_route { { record {} } } {
   if { ![info exists ::incremental_route_args] } {
     set ::incremental_route_args {}
   }
   global_route -end_incremental {*}$::incremental_route_args
-  eco_detailed_route
+  eco_detailed_route $record
   if { ![design_is_routed] } {
     utl::error FLW 973 "The ECO leaves nets unrouted."
   }
