@@ -120,14 +120,22 @@ Sign-off
 ``signoff/cce_top_eco.toml`` has the base's includes, limits, macros,
 crossings and scan settings, the ECO's files, ``FABRIC_DELAY=647`` in the
 ``func`` mode, and 647 ps port targets for ``ftx_*`` and ``frx_*``. Sign-off
-holds each port to the locked entry, which comes first, so its ``sdc`` check
-takes 530 ps as the bar: an early run on a placed ECO passed with
-``FABRIC_DELAY=600`` and failed with 500, against 0.53 ns. The 647 ps reach
-the timing checks through the mode's variable.
+holds each port to the first entry that names it, which is the locked 530 ps
+one, so its ``sdc`` check takes 530 ps as the bar. An early run of a copy of
+the configuration with ``FABRIC_DELAY=530`` passed the ``sdc`` check, and so
+did the same copy with the 647 ps entry in a file of its own included ahead
+of the locked one; with 400 ps it failed against 0.53 ns. The tool therefore
+cannot hold the ECO to its own budget, which stands as a ``tool:`` row in
+``signoff/pending``. ``scripts/eco_budget.tcl`` checks it instead: it reads
+the top's netlist and SDC in ``sta`` with the ``FABRIC_DELAY`` of the ECO's
+``func`` mode, writes the constraints back and requires a ``-max`` of at
+least 647 ps and a ``-min`` of at most 0 against ``clk`` on every fabric
+port (525 ports). Its self-test fails at 530 ps and passes at 647 ps, and
+``make checks-eco`` runs both.
 
 Its ``[frozen]`` table starts from the base's ``build/cce_top/final.odb``.
 It keeps the ports, the logic, the clock tree, the outline, the pins with
-their edges and order, and the supply layers above M7 (V7 to M9). The
-exceptions are ``esq_*`` and ``icm_valid``, the first west pin after the
-status words, which now follows the corner. Placement is not kept, since
+their edges and order, and the supply layers above M7 (V7 to M9). The only
+exception is ``esq_*``: every ``icm_*`` pin stays where the base has it.
+Placement is not kept, since
 the ECO removes and moves cells by design; the cell count covers it.

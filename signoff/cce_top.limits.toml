@@ -78,3 +78,8 @@ max = 6.1                          # and the packer uses it under full load
 [[goal]]
 figure = "bench_rx_cell_interval_cycles"
 max = 6.0                          # the receive partition takes cells at the fabric's average rate
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 79500                        # 1.2:1 over two bank partitions at 53% and their channel: about 309 x 257 um

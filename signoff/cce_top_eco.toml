@@ -43,6 +43,10 @@ name = "shift"
 sdc = ["flow/sdc/cce_top.sdc"]
 
 # FABRIC BUDGET
+# The sdc check binds the first entry that names a port, and the included
+# specification's 530 ps entry comes first, so this one does not bind: an
+# SDC at 530 ps passed on a copy. scripts/eco_budget.tcl (make checks-eco)
+# holds every fabric port to 647 ps instead.
 [[timing.port]]
 name = ["ftx_*", "frx_*"]
 modes = ["func"]
@@ -54,8 +58,8 @@ output_ns = [0.0, 0.647]
 start = "build/cce_top/final.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["esq_*", "icm_valid"]
-reason = "the received status words move from the west edge to the south edge, and the first received grant word pin, which followed them, now follows the corner"
+except = ["esq_*"]
+reason = "the received status words and their handshake move from the west edge to the south edge"
 
 # CROSSINGS
 [[crossing]]
