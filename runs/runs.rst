@@ -699,3 +699,54 @@ judged before the clock tree. Area is standard-cell area in um².
      - 2,822 after 64 passes, in the spine
      - not judged
      - ``route_14.rst``
+   * - route-15
+     - ``cce_bank``, ``cce_rx``
+     - every level from an empty build folder, 7 threads each; sign-off PASS, 28 checks each
+     - +45.0, +47.6 at sign-off
+     - 0
+     - +7.7 (FF), +0.9 (TT)
+     - 0
+     - 0 after 8 and 22 passes
+     - 3,170 (53.3%), 3,252 (39.2%)
+     - ``route_15.rst``
+   * - route-15
+     - ``cce_top``
+     - partition pins buffered, ring pins at the top's mean; global route, detailed route
+     - +20.0 estimated after repair
+     - 0 estimated
+     - +20.1 estimated (FF)
+     - 2,954 (M4 1,802, M6 857)
+     - 0 after six passes
+     - not judged
+     - ``route_15.rst``
+   * - route-15 closed
+     - ``cce_top``
+     - closure stage, three rounds (312, 6 and 0 cells added); sign-off FAIL, 27 passed (port skew 72.3 ps; electrical 3 pins, open)
+     - +13.1 extracted after round 3
+     - 0
+     - +14.3 extracted (FF)
+     - not judged
+     - 0 after each round
+     - not judged
+     - ``route_15.rst``
+   * - route-16
+     - ``cce_top``
+     - scratch: received-word ports spread at 0.576 um; closure stopped after its first round
+     - -36.0 extracted after round 1
+     - -36
+     - -16.4 extracted (FF)
+     - 2,415 (M4 1,109, M6 1,011)
+     - 0 after eight passes
+     - not judged
+     - ``route_15.rst``
+   * - rx-3
+     - ``cce_rx``
+     - scratch: 102.33 x 123.66 um, mouth screen; detailed route stopped after 17 passes
+     - +198.0 placed
+     - not read
+     - not judged
+     - 0 after the tree
+     - 1,139 after 17 passes
+     - 54.4% at global route
+     - ``rx_util_3.rst``
+
