@@ -279,9 +279,12 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each passes a
 two-flop synchronizer in its own domain and then one register, and reaches
 every partition as a synchronous reset of equal depth. The flops have no
-asynchronous reset, so the clocks must run while a reset pin is low. The
-testbench judges the outputs held low from 8 core cycles after ``rst_n``
-falls.
+asynchronous reset, so the clocks must run while a reset pin is low. Each
+reset pin must stay low for at least two cycles of its own clock, so that at
+least one rising edge samples it clear of the flops' setup and hold window.
+The interface specification, section "Resets", gives the edges of each
+pin's clock at which its reset takes effect and ends. The testbench judges
+the outputs held low from 8 core cycles after ``rst_n`` falls.
 
 Core reset alone (``rst_n``):
 

@@ -312,9 +312,11 @@ one (modulo 4096). The cell goes to ``ftx_dest`` equal to the peer.
 
 A word changed by an event whose SRAM read comes before the cell's read is
 carried by the cell. An event that comes after it is applied to the word as
-the cell left it (for a grant word, zero) and sets the dirty bit again. When
-a set and the cell's clear meet in one cycle, the set wins, so a word can be
-sent twice but never lost.
+the cell left it (for a grant word, zero) and sets the dirty bit again. The
+cell's words are chosen from the dirty bits as they stand before the edge of
+the choice. A dirty bit set at that edge or later, by an event, a resync mark
+or the refresh, survives the cell's clear, and its word goes in a later cell.
+A word can therefore be sent twice but never lost.
 
 Rate
 ~~~~
@@ -342,12 +344,22 @@ chosen when the enable is cleared still leaves.
 Refresh
 ~~~~~~~
 
-Every ``REFRESH_INTERVAL`` x 1024 cycles (0 turns it off) the refresh tick
-marks status word 0 of every peer dirty. The interval counts from the end of
-core reset, and a write of 0 stops and clears the timer. The cell that follows carries a
-sequence number, so a receiver that lost the last cell from us sees a gap and
-asks for a resync. The same tick makes the receive side repeat its resync
-requests (see below).
+Every ``REFRESH_INTERVAL`` x 1024 cycles the refresh tick marks status word
+0 of every peer dirty. The cell that follows carries a sequence number, so a
+receiver that lost the last cell from us sees a gap and asks for a resync.
+The same tick makes the receive side repeat its resync requests (see below).
+
+The interval counts from the end of core reset. A write of 0 stops the timer
+and clears it. After a write of a nonzero value N to a stopped timer, the
+first tick comes N x 1024 cycles after the write. A write of another nonzero
+value while the timer runs lets the period in progress run to the new
+interval, or ends it at the next 1024-cycle step if it has already run that
+long.
+
+An interval of 0 is meant for tests. With the timer stopped, a resync request
+that the fabric loses is never repeated, so its source can stay dropping for
+good, and a receiver that lost our last cell sees no gap until another cell
+follows.
 
 Receive
 -------
@@ -366,6 +378,9 @@ dropped whole and counted:
 - in ``CRC_DROPS`` when its CRC is wrong;
 - otherwise in ``FORMAT_DROPS`` when its source is at or above ``4P`` or any
   entry's word index lies from 48 to 124.
+
+The data of control and empty entries, and the ``source`` field of entries 1
+to 5, are not checked.
 
 Sequence check
 ~~~~~~~~~~~~~~
@@ -428,7 +443,7 @@ A ring frame is three bytes on three consecutive ``ring_clk`` cycles with
      - register address
    * - 2
      - write data (zero for a read)
-     - read data, or the data written; zero on error
+     - read data, or the request's write data for a write, and zero on error
 
 Nodes are passed in the order top (hop 0), ``u_bank0`` (1), ``u_bank1`` (2),
 ``u_bank2`` (3), ``u_bank3`` (4), ``u_rx`` (5). A node forwards a request with
@@ -478,7 +493,8 @@ Registers
      - ``REFRESH_INTERVAL``
      - rw
      - 64
-     - refresh period in units of 1024 cycles, 0 off
+     - refresh period in units of 1024 cycles, 0 off (for tests only, see
+       Refresh)
    * - 0
      - 0x10 to 0x1F
      - ``PRESENT``
@@ -534,24 +550,31 @@ Registers
      - ``BUFFER_LEVEL``
      - ro
      - 0
-     - cells held in the buffer SRAMs, 0 to 128 (the cell being unpacked and
-       the one read ahead of it are not counted)
+     - cells in the buffer SRAMs whose read for unpacking has not started,
+       0 to 128. Up to six more kept cells are not counted: one being read,
+       one being unpacked, and up to four whose last words wait at the two
+       outputs, which hold two entries each.
 
 A write to a read-only register is answered with an error and changes
-nothing.
+nothing. Bits outside a register's field are ignored on a write and read as
+0.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is synchronized in
-its own domain, and a reset takes effect a few cycles after the pin falls and
-ends a few cycles after it rises. The clocks run during reset.
+its own domain, and the clocks run during reset. Below, edges are the rising
+edges of the pin's own clock, and edge 1 is the first one that samples the
+pin's new level. A low pulse that no rising edge samples has no effect.
 
 Core reset
 ~~~~~~~~~~
 
-While the core is in reset, ``gnt_ready``, ``fst_ready``, ``frx_ready``,
-``ftx_valid``, ``icm_valid`` and ``esq_valid`` are low. After it, every
+Core reset takes effect at edge 4 after ``rst_n`` falls and lasts until edge
+3 after it rises. While the core is in reset, ``gnt_ready``, ``fst_ready``,
+``frx_ready``, ``ftx_valid``, ``icm_valid`` and ``esq_valid`` are low.
+``gnt_ready``, ``fst_ready`` and ``frx_ready`` rise at edge 4 after the rise,
+so the first event or beat is taken at edge 5. After the reset, every
 register above has its reset value, the queues, buffers and cells in flight
 are empty, and:
 
@@ -568,12 +591,18 @@ are empty, and:
   status words, one from each status SRAM (words ``s`` and ``8 + s``, where
   ``s`` is bits 2:0 of its sequence number).
 - every source is dropping.
-- a ring access that reaches the core during reset is answered with an error.
+- a ring access that reaches the core from edge 2 after the fall until edge
+  3 after the rise is answered with an error and performs nothing. One that
+  reached it earlier completes.
 
 Ring reset
 ~~~~~~~~~~
 
-Ring reset clears the ring nodes and the ring side of every handshake, and
-leaves every core register alone. ``ring_out_valid`` is low during it. An
-access that the core has already seen completes once and is not repeated,
-and its response is lost. A new access can start once the reset has ended.
+Ring reset takes effect at edge 4 after ``ring_rst_n`` falls and lasts until
+edge 3 after it rises. It clears the ring nodes and the ring side of every
+handshake, and leaves every core register alone. ``ring_out_valid`` is low
+while it lasts. An access that the core has already seen completes once and
+is not repeated, and its response is lost. A frame whose first byte is
+sampled at edge 4 after the rise or later is taken. The ring master must not
+start one earlier, because such a frame is lost and its last bytes can come
+out at ``ring_out`` as a fragment.

@@ -203,9 +203,11 @@ follows.
   cycles; two slots at one cell every six cycles need that.
 - A received resync request must be answered within 60 cycles when the peer
   is kept busy.
-- With the outputs stalled, the buffer SRAMs fill (``BUFFER_LEVEL`` 128)
-  and the cells outside them (being unpacked, read ahead) bring the cells
-  taken to between 128 and 132.
+- With the outputs stalled, the buffer SRAMs fill (``BUFFER_LEVEL`` 128).
+  The bench's cells each carry one status and one grant word, so the cells
+  outside the count (being read, being unpacked and waiting at the outputs)
+  bring the cells taken to between 128 and 132. Cells of one kind of word
+  alone can leave up to six outside, which this bound does not cover.
 - Outputs are judged held low from 8 cycles after ``rst_n`` falls, and a
   ring access starts 8 ``ring_clk`` cycles after ``ring_rst_n`` rises.
 - With events offered to the four banks in turn from the first cycle after a
