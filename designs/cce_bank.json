@@ -76,10 +76,10 @@
       "+test=backpressure",
       "+test=errors",
       "+test=restart",
-      "+test=resync_load",
+      "+test=resync_load,resync_sweep",
       "+test=hot_words",
       "+test=latency",
-      "+test=absent_refresh",
+      "+test=absent_refresh,refresh_restart",
       "+test=replay"
     ],
     "instance": "dut.u_bank0"

@@ -69,11 +69,11 @@
       "+test=backpressure",
       "+test=errors",
       "+test=restart",
-      "+test=resync_load",
+      "+test=resync_load,resync_sweep",
       "+test=hot_words",
       "+test=pipeline_edges",
       "+test=latency",
-      "+test=absent_refresh",
+      "+test=absent_refresh,refresh_restart",
       "+test=replay"
     ]
   },

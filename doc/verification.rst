@@ -57,6 +57,10 @@ Runs
 ----
 
 Each run is one ``+test=NAME`` entry of the bench in ``designs/cce_top.json``.
+An entry can name several tests, separated by commas, which run in turn,
+each from a power-on reset. The sign-off takes at most 12 entries, so
+``resync_sweep`` runs after ``resync_load`` and ``refresh_restart`` after
+``absent_refresh``.
 The findings are those of the design review table. Runs that cover a
 counterexample of the bank pipeline model are listed in the protocol models
 note, section "Counterexamples and fixes".
@@ -141,6 +145,14 @@ note, section "Counterexamples and fixes".
        and its status words, with per-destination numbers in sequence and
        the word index of every slot exact
      - R2
+   * - ``resync_sweep``
+     - peer 77 alone present and kept dirty by status events, so a cell to
+       it is chosen every six cycles; 18 resync requests from it, each
+       arriving at a later cycle of the pick cycle than the one before
+     - every status word leaves in the resync start cell or after it, each
+       of the six arrival phases met at least twice, and the model owes no
+       word afterwards
+     - cell contents rule
    * - ``hot_words``
      - two grant words and two status words of one SRAM kept dirty; exact
        rounds with both slots held
@@ -176,6 +188,15 @@ note, section "Counterexamples and fixes".
        cycles, ``SATURATED`` stops at 255, refresh cells carry status word 0
        alone about 1,024 cycles apart, the new peer then gets all it held
      - R1
+   * - ``refresh_restart``
+     - one present peer and no traffic; ``REFRESH_INTERVAL`` written 0 and
+       then 1 at eight phases of the 1,024-cycle grid that starts at core
+       reset
+     - the first cell with status word 0 leaves 1,025 to 1,180 cycles after
+       the write's frame (the write is performed inside the ring's crossing,
+       and the cell within 12 cycles of the tick), and at the same distance
+       within one cycle in every trial
+     - refresh rule
    * - ``replay``
      - the received stream of ``tests/cases/rx_replay_beats.hex``
      - esq and icm entries, counters, and the peers asked for a request or a

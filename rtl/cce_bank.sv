@@ -288,6 +288,7 @@ module cce_bank
     .resync_peer     (resync_peer_q),
     .refresh         (refresh_q),
     .read_select     (read_select_q),
+    .read_choice     (read_valid_q),
     .read_dirty      (peer_dirty),
     .read_sequence   (peer_sequence),
     .read_request    (peer_request),

@@ -16,6 +16,7 @@ module cce_peer_state
   input  logic [LOCAL_BITS-1:0]     resync_peer,
   input  logic                      refresh,
   input  logic [PEERS_PER_BANK-1:0] read_select,    // one-hot read peer
+  input  logic                      read_choice,    // the coming edge registers the read's choice
   output logic [WORDS-1:0]          read_dirty,
   output logic [SEQ_BITS-1:0]       read_sequence,
   output logic                      read_request,
@@ -41,6 +42,9 @@ module cce_peer_state
   logic [PEERS_PER_BANK-1:0]               start_next;
   logic [PEERS_PER_BANK-1:0]               clear_hit;
   logic [PEERS_PER_BANK-1:0]               set_hit;
+  logic [PEERS_PER_BANK-1:0][WORDS-1:0]    set_words;
+  logic [WORDS-1:0]                        read_sets;
+  logic [WORDS-1:0]                        unseen_words;   // set at the choice's edge
   logic [WORDS-1:0]                        grant_mask;
   logic [WORDS-1:0]                        status_mask;
 
@@ -67,25 +71,58 @@ module cce_peer_state
 
   always_comb begin
     for (int q = 0; q < PEERS_PER_BANK; q++) begin
+      set_words[q] = '0;
+      if (grant_valid && grant_peer == LOCAL_BITS'(q)) begin
+        set_words[q] = set_words[q] | grant_mask;
+      end
+      if (status_valid && status_peer == LOCAL_BITS'(q)) begin
+        set_words[q] = set_words[q] | status_mask;
+      end
+      if (resync_valid && resync_mark && resync_peer == LOCAL_BITS'(q)) begin
+        set_words[q] = set_words[q] | STATUS_MASK;
+      end
+      if (refresh) begin
+        set_words[q] = set_words[q] | WORDS'(1);
+      end
+    end
+  end
+
+  // SETS THE CHOICE MISSED
+  // The choice is registered from the state before its edge, so a set of the
+  // read peer at that same edge is not in the cell. Such a bit is kept through
+  // the read's clear and goes in a later cell. A resync mark would otherwise
+  // lose a status word that left in the cell before the resync start.
+  always_comb begin
+    read_sets = '0;
+    if (grant_valid && read_select[grant_peer]) begin
+      read_sets = read_sets | grant_mask;
+    end
+    if (status_valid && read_select[status_peer]) begin
+      read_sets = read_sets | status_mask;
+    end
+    if (resync_valid && resync_mark && read_select[resync_peer]) begin
+      read_sets = read_sets | STATUS_MASK;
+    end
+    if (refresh) begin
+      read_sets = read_sets | WORDS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_choice) begin
+      unseen_words <= read_sets;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < PEERS_PER_BANK; q++) begin
       clear_hit[q] = clear_valid & read_select[q];
       set_hit[q] = (grant_valid && grant_peer == LOCAL_BITS'(q))
                  | (status_valid && status_peer == LOCAL_BITS'(q))
                  | (resync_valid && resync_mark && resync_peer == LOCAL_BITS'(q))
                  | refresh;
-      dirty_kept[q] = dirty[q] & ~(clear_hit[q] ? clear_words : '0);
-      dirty_next[q] = dirty_kept[q];
-      if (grant_valid && grant_peer == LOCAL_BITS'(q)) begin
-        dirty_next[q] = dirty_next[q] | grant_mask;
-      end
-      if (status_valid && status_peer == LOCAL_BITS'(q)) begin
-        dirty_next[q] = dirty_next[q] | status_mask;
-      end
-      if (resync_valid && resync_mark && resync_peer == LOCAL_BITS'(q)) begin
-        dirty_next[q] = dirty_next[q] | STATUS_MASK;
-      end
-      if (refresh) begin
-        dirty_next[q] = dirty_next[q] | WORDS'(1);
-      end
+      dirty_kept[q] = dirty[q] & ~(clear_hit[q] ? clear_words & ~unseen_words : '0);
+      dirty_next[q] = dirty_kept[q] | set_words[q];
       request_next[q] = (request_flag[q] & ~(clear_hit[q] & clear_request)) | (resync_valid && resync_request && resync_peer == LOCAL_BITS'(q));
       start_next[q] = (start_flag[q] & ~(clear_hit[q] & clear_start)) | (resync_valid && resync_mark && resync_peer == LOCAL_BITS'(q));
     end

@@ -116,8 +116,9 @@ module cce_top_regs
   end
 
   // REFRESH TIMER
-  // Runs on the ungated clock. A lowered interval ends the current period at
-  // the next 1024-cycle boundary.
+  // Runs on the ungated clock. An interval of 0 holds the timer at zero, so
+  // the first period after a nonzero write is a whole interval. A lowered
+  // interval ends the current period at the next 1024-cycle boundary.
   logic [9:0] prescale;
   logic [7:0] periods;
   logic [7:0] periods_next;
@@ -130,16 +131,19 @@ module cce_top_regs
       periods <= 8'd0;
       refresh <= 1'b0;
     end else begin
-      prescale <= prescale + 10'd1;
       refresh <= 1'b0;
-      if (&prescale) begin
-        if (refresh_interval == 8'd0) begin
-          periods <= 8'd0;
-        end else if (periods_next >= refresh_interval) begin
-          periods <= 8'd0;
-          refresh <= 1'b1;
-        end else begin
-          periods <= periods_next;
+      if (refresh_interval == 8'd0) begin
+        prescale <= 10'd0;
+        periods <= 8'd0;
+      end else begin
+        prescale <= prescale + 10'd1;
+        if (&prescale) begin
+          if (periods_next >= refresh_interval) begin
+            periods <= 8'd0;
+            refresh <= 1'b1;
+          end else begin
+            periods <= periods_next;
+          end
         end
       end
     end

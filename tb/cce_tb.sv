@@ -118,6 +118,7 @@ module cce_tb;
   // RUN STATE
   bit model_reset_due;
   string test_name;
+  string next_tests[$];                    // a run may name several tests, separated by commas
   int errors;
   int unsigned exact_cells;
   int unsigned esq_checked;
@@ -126,6 +127,7 @@ module cce_tb;
   bit checking;
   bit ring_checking;
   int unsigned reset_fall_cycle;
+  int unsigned reset_rise_cycle;
   bit holdoff_reported;
   realtime ring_reset_fall_time;
 
@@ -265,6 +267,13 @@ module cce_tb;
   function automatic void finish_run();
     $display("checked %0d cells (%0d against exact contents), %0d esq and %0d icm entries, %0d received cells", tx_cells,
              exact_cells, esq_checked, icm_checked, rx_cells_accepted);
+    if (errors == 0 && next_tests.size() > 0) begin
+      $display("test %0s passed, test %0s follows", test_name, next_tests[0]);
+      checking = 1'b0;
+      ring_checking = 1'b0;
+      test_name = next_tests.pop_front();
+      return;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1102,6 +1111,8 @@ module cce_tb;
   int unsigned ring_done_id;
   int ring_done_result;
   logic [7:0] ring_done_data;
+  int unsigned ring_sent_cycle;            // the ring has taken the last request byte
+  int unsigned ring_answer_cycle;          // the first response byte is on ring_out
 
   // Register view before the core can see a write: cells it allows may follow at once.
   function automatic void ring_view_before(input logic [7:0] address, input logic [7:0] data);
@@ -1159,6 +1170,7 @@ module cce_tb;
                          (i == 1) ? ring_request_address : (ring_request_write ? ring_request_data : 8'h00);
           @(negedge ring_clk);
         end
+        ring_sent_cycle = cycle;
         ring_in_valid = 1'b0;
         ring_in_data = '0;
         received = 0;
@@ -1169,6 +1181,8 @@ module cce_tb;
             break;
           end
           if (ring_out_valid === 1'b1) begin
+            if (received == 0)
+              ring_answer_cycle = cycle;
             response[received] = ring_out_data;
             received++;
             if (received == 3)
@@ -1303,6 +1317,7 @@ module cce_tb;
     ring_rst_n = 1'b1;
     wait_cycles(8);
     rst_n = 1'b1;
+    reset_rise_cycle = cycle;
     model_reset_due = 1'b1;
     checking = 1'b1;
     ring_checking = 1'b1;
@@ -1527,12 +1542,12 @@ module cce_tb;
 
   // RUN CONTROL
   bit run_ready;
+  int run_count;
+  string test_list;
 
   task automatic wait_run(input string name);
-    while (!run_ready)
+    while (!run_ready || test_name != name)
       @(posedge clk);
-    if (test_name != name)
-      forever @(posedge clk);
   endtask
 
   // Sustained load with peers spread over the banks, then a drained idle window.
@@ -2227,6 +2242,107 @@ module cce_tb;
     finish_run();
   end
 
+  // RESYNC REQUEST AGAINST THE PICKS
+  // Status events keep one peer dirty, so a cell to it is chosen every six cycles. A request from that peer then
+  // arrives at each phase of the pick cycle in turn. The events stop before it, so no later event can send a status
+  // word again in place of the request's mark.
+  localparam int SWEEP_TRIALS = 18;
+  localparam int SWEEP_EVENTS = 80;
+  localparam int SWEEP_SETTLE = EVENT_TO_BEAT_LIMIT - 10;   // an event's dirty bit is set within this
+
+  initial begin : test_resync_sweep
+    logic [PEERS-1:0] peers;
+    logic [15:0] before_start;
+    logic [15:0] after_start;
+    logic [15:0] lost;
+    int peer;
+    int cells;
+    int first_cell;
+    int start_cell;
+    int last_before;
+    int next_cell;
+    int phase;
+    int phase_trials [1:6];
+    int unsigned request_cycle;
+
+    wait_run("resync_sweep");
+    power_on();
+    peer = 77 % PEERS;
+    peers = '0;
+    peers[peer] = 1'b1;
+    configure(peers, 7'h2E, 0, 1'b1);
+    rx_cell(peer, 1'b0, 1'b1, 0, -1, 0, -1, 1'b0, 0, 0);
+    wait_quiet("resync sweep, reset state");
+    foreach (phase_trials[d])
+      phase_trials[d] = 0;
+
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      // status words kept dirty
+      for (int k = 0; k < SWEEP_EVENTS; k++)
+        toggle_status(peer, 64 * (k % 16) + $urandom_range(63), 0);
+      while (fst_queue.size() != 0 || fst_valid)
+        @(posedge clk);
+      wait_cycles(SWEEP_SETTLE);
+
+      // request at the next phase
+      cells = tx_log.size();
+      while (tx_log.size() == cells)
+        @(posedge clk);
+      wait_cycles(trial % 6);
+      first_cell = tx_log.size();
+      cells = rx_cells_accepted;
+      rx_cell(peer, 1'b1, 1'b0, 0, -1, 0, -1, 1'b0, 0, 0);
+      while (rx_cells_accepted == cells)
+        @(posedge clk);
+      request_cycle = cycle;
+      wait_quiet("resync sweep, one request");
+
+      // every status word in the start cell or after it
+      start_cell = find_cell(peer, first_cell, 1'b0, 1'b1);
+      if (start_cell < 0) begin
+        fail($sformatf("trial %0d: no resync start after the request", trial));
+        continue;
+      end
+      before_start = '0;
+      last_before = -1;
+      next_cell = -1;
+      for (int k = first_cell; k < start_cell; k++) begin
+        if (tx_log[k].dest == peer) begin
+          before_start = before_start | tx_log[k].words[15:0];
+          last_before = k;
+        end
+      end
+      after_start = '0;
+      for (int k = start_cell; k < tx_log.size(); k++)
+        if (tx_log[k].dest == peer)
+          after_start = after_start | tx_log[k].words[15:0];
+      for (int k = first_cell; k < tx_log.size() && next_cell < 0; k++)
+        if (tx_log[k].dest == peer && tx_log[k].beat0 > int'(request_cycle))
+          next_cell = k;
+      phase = (next_cell < 0) ? 0 : tx_log[next_cell].beat0 - int'(request_cycle);
+      if (phase >= 1 && phase <= 6)
+        phase_trials[phase]++;
+      lost = ~after_start;
+      if (lost != '0)
+        fail($sformatf("trial %0d, request %0d cycles before a beat 0: status words %h not sent from the start on (%h before it)",
+                       trial, phase, lost, lost & before_start));
+      if (m_resync_words[peer] != '0)
+        fail($sformatf("trial %0d: the model still owes status words %h after the start", trial, m_resync_words[peer]));
+      if (last_before < 0 || tx_log[last_before].words[15:0] == '0)
+        fail($sformatf("trial %0d: the cell before the start carries no status word, so the request met no pick of one",
+                       trial));
+      $display("resync sweep: trial %0d, request %0d cycles before a beat 0, start at +%0d, status words %h before it",
+               trial, phase, tx_log[start_cell].beat0 - int'(request_cycle), before_start);
+    end
+
+    // every phase twice
+    foreach (phase_trials[d])
+      if (phase_trials[d] < 2)
+        fail($sformatf("the request came %0d cycles before a beat 0 in %0d trials, two needed", d, phase_trials[d]));
+    check_drained("resync sweep", 1'b1);
+    finish_run();
+  end
+
   // Two hot words in one SRAM: both are sent, the rotation rule decides which goes first.
   initial begin : test_hot_words
     logic [PEERS-1:0] peers;
@@ -2484,6 +2600,83 @@ module cce_tb;
         break;
       end
     check_drained("absent peer made present", 1'b1);
+    finish_run();
+  end
+
+  // REFRESH RESTART
+  // REFRESH_INTERVAL is written 0 and then 1 at points spread over the 1024-cycle grid that starts at the core reset.
+  // The bench sees the write only as a ring frame, so the write is performed between the frame's last byte and the
+  // first byte of its answer. The tick's cell must leave 1024 cycles after that span, at most TICK_TO_BEAT_LIMIT
+  // cycles after its end, and at the same distance from the frame in every trial.
+  localparam int RESTART_TRIALS = 8;
+  localparam int TICK_TO_BEAT_LIMIT = 12;  // tick to choice, then at most 10 cycles to beat 0
+  localparam int RESTART_SPREAD = 1;       // where the ring edge falls between core edges
+
+  initial begin : test_refresh_restart
+    logic [PEERS-1:0] peers;
+    int peer;
+    int target;
+    int delay;
+    int first_cell;
+    int found;
+    int distance;
+    int nearest;
+    int farthest;
+    int unsigned sent;
+    int unsigned answered;
+
+    wait_run("refresh_restart");
+    power_on();
+    peer = 40 % PEERS;
+    peers = '0;
+    peers[peer] = 1'b1;
+    configure(peers, 7'h3A, 64, 1'b1);
+    wait_quiet("refresh restart, reset state");
+    nearest = 1 << 30;
+    farthest = 0;
+
+    for (int trial = 0; trial < RESTART_TRIALS; trial++) begin
+      // stopped, then started at a new point of the grid
+      ring_write(NODE_TOP, REG_REFRESH, 8'd0);
+      target = 96 + 120 * trial;
+      delay = 300 + (target - int'(cycle + 300 - reset_rise_cycle) % 1024 + 1024) % 1024;
+      if (delay > 1300)
+        delay = 1300;
+      wait_cycles(delay);
+      first_cell = tx_log.size();
+      ring_write(NODE_TOP, REG_REFRESH, 8'd1);
+      sent = ring_sent_cycle;
+      answered = ring_answer_cycle;
+      wait_cycles(1024 + TICK_TO_BEAT_LIMIT + 20 - int'(cycle - answered));
+
+      // first cell with status word 0
+      found = -1;
+      for (int k = first_cell; k < tx_log.size() && found < 0; k++)
+        if (tx_log[k].dest == peer && tx_log[k].words[0])
+          found = k;
+      if (found < 0) begin
+        fail($sformatf("trial %0d: no cell with status word 0 within %0d cycles of the write of 1", trial,
+                       int'(cycle - sent)));
+        continue;
+      end
+      distance = tx_log[found].beat0 - int'(sent);
+      $display("refresh restart: trial %0d, write at grid phase %0d, first tick's beat 0 %0d cycles after the frame",
+               trial, int'(sent - reset_rise_cycle) % 1024, distance);
+      if (distance <= 1024 || distance > int'(answered - sent) + 1024 + TICK_TO_BEAT_LIMIT)
+        fail($sformatf("trial %0d: the first tick's cell left %0d cycles after the write's frame, %0d to %0d expected",
+                       trial, distance, 1025, int'(answered - sent) + 1024 + TICK_TO_BEAT_LIMIT));
+      if (distance < nearest)
+        nearest = distance;
+      if (distance > farthest)
+        farthest = distance;
+    end
+
+    // one distance whatever the grid
+    if (farthest > nearest + RESTART_SPREAD)
+      fail($sformatf("the first tick's cell left %0d to %0d cycles after the write's frame, so the old grid still counts",
+                     nearest, farthest));
+    ring_write(NODE_TOP, REG_REFRESH, 8'd0);
+    check_drained("refresh restart", 1'b1);
     finish_run();
   end
 
@@ -2817,22 +3010,40 @@ module cce_tb;
     end
     model_reset_due = 1'b1;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    $display("test %0s, %0d peers", test_name, PEERS);
-    if (test_name != "workload" && test_name != "core_reset" && test_name != "ring_reset" && test_name != "backpressure" &&
-        test_name != "errors" && test_name != "restart" && test_name != "resync_load" && test_name != "hot_words" &&
-        test_name != "latency" && test_name != "absent_refresh" && test_name != "replay" &&
-        test_name != "pipeline_edges") begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    next_tests.delete();
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list[i] == ",") begin
+          next_tests.push_back(test_list.substr(from, i - 1));
+          from = i + 1;
+        end
     end
+    run_count = next_tests.size();
+    foreach (next_tests[i]) begin
+      $display("test %0s, %0d peers", next_tests[i], PEERS);
+      if (next_tests[i] != "workload" && next_tests[i] != "core_reset" && next_tests[i] != "ring_reset" &&
+          next_tests[i] != "backpressure" && next_tests[i] != "errors" && next_tests[i] != "restart" &&
+          next_tests[i] != "resync_load" && next_tests[i] != "hot_words" && next_tests[i] != "latency" &&
+          next_tests[i] != "absent_refresh" && next_tests[i] != "replay" && next_tests[i] != "pipeline_edges" &&
+          next_tests[i] != "resync_sweep" && next_tests[i] != "refresh_restart") begin
+        test_name = next_tests[i];
+        next_tests.delete();
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    end
+    test_name = next_tests.pop_front();
     run_ready = 1'b1;
   end
 
   // WATCHDOG
   initial begin
-    #(WATCHDOG_NS);
+    wait (run_ready);
+    #(WATCHDOG_NS * run_count);
     fail("watchdog: the run did not finish");
     finish_run();
   end
