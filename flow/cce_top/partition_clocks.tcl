@@ -367,6 +367,14 @@ add_clock_repeaters clk
 estimate_parasitics -placement
 balance_subtrees
 
+# The second balance can again take a subtree's clock from across a bank.
+# In route-15 four clock gates in the spine took theirs from a delay net
+# driven from the east channel, 90 um away, and sign-off found 321 ps of
+# slew at two of their clock pins. Such groups get repeaters once more, and
+# are not balanced again.
+add_clock_repeaters clk
+estimate_parasitics -placement
+
 # PARTITION PINS
 # A partition input that comes straight from a top port, through its port
 # buffer at most, has no top register to share the clock's error with, and

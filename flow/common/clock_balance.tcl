@@ -10,7 +10,7 @@
 # the excess needs.
 proc gate_registers { gate } {
   set registers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
+  set pending [list [[$gate findITerm [gate_output $gate]] getNet]]
   while { [llength $pending] > 0 } {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -60,10 +60,43 @@ foreach pin [port_register_pins] {
   dict set port_registers $pin 1
 }
 
-foreach gate [[ord::get_db_block] getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] } {
-    continue
+# The always-on registers hang below the foot of the tree builder's delay
+# chain, a buffer whose input net serves it alone and comes from another
+# buffer. In route-17's bank the input registers there came 66 to 68 ps
+# after the mean at the slow corner, over the port skew limit, so such a
+# buffer is moved like a clock gate.
+proc is_chain_foot { inst } {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    return 0
   }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if { $input == "NULL" || $output == "NULL" || [$input getSigType] != "CLOCK" \
+    || [llength [$input getITerms]] != 2 || [llength [$output getITerms]] < 3 } {
+    return 0
+  }
+  set driver [driver_of $input]
+  return [expr { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] }]
+}
+
+proc gate_input { gate } {
+  return [expr { [string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A" }]
+}
+
+proc gate_output { gate } {
+  return [expr { [string match ICG* [[$gate getMaster] getName]] ? "GCLK" : "Y" }]
+}
+
+# The feet are found before any gate moves, since a gate moved onto the
+# chain gives the chain's buffers loads of their own.
+set balanced {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] || [is_chain_foot $inst] } {
+    lappend balanced $inst
+  }
+}
+
+foreach gate $balanced {
   set registers [gate_registers $gate]
   if { [llength $registers] == 0 } {
     continue
@@ -92,11 +125,11 @@ foreach gate [[ord::get_db_block] getInsts] {
   set excess [expr { $excess + $lead }]
 
   # Up the chain while the saving stays within the excess.
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$gate findITerm [gate_input $gate]]
   if { [$clock_pin getNet] == "NULL" } {
     continue
   }
-  set start [late_arrival "[$gate getName]/CLK"]
+  set start [late_arrival "[$gate getName]/[gate_input $gate]"]
   set target [$clock_pin getNet]
   while { 1 } {
     set driver [driver_of $target]

@@ -12,6 +12,8 @@
 #
 # - a register on a net that also drives tree buffers or clock gates joins
 #   the leaf net whose buffer stands nearest;
+# - a port register outside the band joins a nearby leaf below its own gate
+#   whose registers stand within half the band of the mean, where one is;
 # - a port register that comes more than the band after the mean has the
 #   lowest cell of its branch whose driver is a buffer, itself driven by a
 #   buffer, take its clock from that driver's input, when the buffer's delay
@@ -217,6 +219,66 @@ proc clock_trim_plan { clock_name margin path } {
   foreach name [trim_port_registers $clock_name] {
     dict set offsets $name [expr { [trim_latency [[$block findInst $name] findITerm CLK]] - $mean }]
   }
+  # A port register outside the band first looks for a leaf below its own
+  # clock gate, within 30 um, whose registers stand nearer the mean than
+  # half the band, and joins the nearest such leaf. Route-15's sign-off found
+  # one port register 72.3 ps after the mean that no change to its branch
+  # mended, because the branch also served port registers near the band's
+  # other edge.
+  set reach [expr { 30 * $dbu }]
+  set leaf_offsets [dict create]
+  set rehomed [dict create]
+  dict for {name offset} $offsets {
+    if { abs($offset) <= $band } {
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [[$inst findITerm CLK] getNet]
+    set root [trim_gating_root $net]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach entry $leaves {
+      lassign $entry leaf leaf_root
+      if { $leaf_root != $root || $leaf == $net } {
+        continue
+      }
+      lassign [[[trim_driver $leaf] getInst] getLocation] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $distance > $reach } {
+        continue
+      }
+      if { ![dict exists $leaf_offsets [$leaf getName]] } {
+        set sum 0.0
+        set count 0
+        foreach iterm [$leaf getITerms] {
+          if { [$iterm isInputSignal] && [trim_is_register [$iterm getInst]] } {
+            set sum [expr { $sum + [trim_latency $iterm] - $mean }]
+            incr count
+          }
+        }
+        dict set leaf_offsets [$leaf getName] [expr { $sum / $count }]
+      }
+      set leaf_offset [dict get $leaf_offsets [$leaf getName]]
+      if { abs($leaf_offset) > $band / 2.0 } {
+        continue
+      }
+      if { $best == {} || $distance < [lindex $best 1] } {
+        set best [list $leaf $distance $leaf_offset]
+      }
+    }
+    if { $best == {} } {
+      continue
+    }
+    lassign $best leaf distance leaf_offset
+    lappend plan [list move_register $name [$leaf getName]]
+    dict set rehomed $name 1
+    utl::info FLW 1050 [format "%s: port register %.1f ps off the mean, to join the leaf net %s (%.1f ps), %.1f um away." \
+      $name $offset [$leaf getName] $leaf_offset [expr { double($distance) / $dbu }]]
+  }
+  foreach name [dict keys $rehomed] {
+    dict unset offsets $name
+  }
+
   set moves [dict create]
   set delays [dict create]
   dict for {name offset} $offsets {
