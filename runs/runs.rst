@@ -750,3 +750,33 @@ judged before the clock tree. Area is standard-cell area in um².
      - 54.4% at global route
      - ``rx_util_3.rst``
 
+   * - route-17
+     - ``cce_bank``, ``cce_rx``
+     - corrected RTL, every level from an empty build folder; bank sign-off FAIL (port skew 68.2 ps, record), receive PASS (28)
+     - +26.4, +47.6 at sign-off
+     - 0
+     - +8.0 (FF), +0.9 (TT)
+     - 0
+     - 0 after 9 and 13 passes
+     - 3,202 (54.6%), 3,252 (39.2%)
+     - ``route_17.rst``
+   * - bank-18
+     - ``cce_bank``
+     - scratch: the foot of the delay chain balanced; tree stage to detailed route, not finished
+     - not read
+     - not read
+     - not judged
+     - 0
+     - 3,591 after 2 passes, not finished
+     - not judged
+     - ``route_17.rst``
+   * - route-17
+     - ``cce_top``
+     - port buffers beside their pins, partition scan outputs buffered, repeaters after the second balance; global route, detailed route
+     - -64.5 estimated after repair
+     - -64.5 estimated
+     - +20.0 estimated (FF)
+     - 3,915 (M6 2,554, M2 725, M4 620)
+     - 6,845 after 1 pass, not finished
+     - not judged
+     - ``route_17.rst``

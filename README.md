@@ -11,20 +11,21 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Top level routed on the 309.10 x 257.04 um die (route-15, closed): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
+![Top level routed on the 309.10 x 257.04 um die (route-15, closed, previous RTL): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
-**Status: the partitions are signed off, the top is not.** Route-15
-(`runs/route_15.rst`) rebuilt every level from RTL in an empty build folder
-at the thread counts that the Makefile now fixes, with the scripts of this
-commit. The bank and the receive partition give SIGNOFF PASS with 28
-checks each. The top, after its closure stage, meets setup (+13.1 ps at the
-slow corner) and hold (+14.3 ps at the fast corner) at sign-off, which
-also passes slack, IR, LVS, routing, gate simulation and equivalence,
-but three pins stand 0.6 to 3.4 ps over the 320 ps transition limit and
-one port register 72.3 ps off the clock's mean against 58.8 ps. The ECO
-revision was not built on it, and no clean `make signoff` of this commit
-was run. Open items stand in `signoff/pending`, and the history is in
-`runs/`.
+**Status: the receive partition is signed off, the bank and the top are
+not.** The RTL changed at d5e760b for two faults that the bench's new tests
+show (`runs/route_17.rst`), so the bank and the top were laid out again in
+route-17 with the scripts of this commit, less the two tree-stage changes
+that came from it. The receive partition gives SIGNOFF PASS with 28 checks.
+The bank gives setup +26.4 ps and hold +8.0 ps but fails port skew (68.2 ps
+against 58.8 ps at its always-on input registers) and, at 54.6%, its
+utilization window. The tree stage now balances those registers; the
+scratch run bank-18 reads them 16 ps before the mean on the global-route
+estimate, but was not finished. The top of the current RTL was routed but
+not closed or signed off, and its ECO revision was not built. The top
+figures below are route-15's, on the previous RTL. Open items stand in
+`signoff/pending`, and the history is in `runs/`.
 
 ## Targets and results
 
@@ -35,53 +36,53 @@ was run. Open items stand in `signoff/pending`, and the history is in
 | Receive rate | at most 6.0 cycles a cell | 4.007 | bench `workload` |
 | Pick to first beat | at most 10 cycles | 9 (8 from the pick register) | RTL assertion, bench `latency` |
 | Coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage`, in CI |
-| Mutants | top 26 of 30, 14 of 20; bank the same | top 27 of 30, 18 of 20; bank 30 of 30, 15 of 20 | `signoff --only mutants`, in CI; bank sign-off |
-| Register clock slew | 60 ps at the typical corner | 34.8 ps, 0 of 2,384 pins over | route-15 sign-off |
-| Cells (synthesis) | bank about 20,000, receive 18,500, top 15,500 | 19,034, 14,764, 13,408 | route-15 |
-| Bank utilization | 53% | 53.3% routed | route-15, `scripts/check_floorplan.py --final` |
+| Mutants | top 26 of 30, 14 of 20; bank the same | top 27 of 30, 18 of 20; bank 29 of 30, 15 of 20 | `signoff --only mutants`, in CI; route-17 bank sign-off |
+| Register clock slew | 60 ps at the typical corner | 34.8 ps, 0 of 2,384 pins over | route-15 sign-off, previous RTL |
+| Cells (synthesis) | bank about 20,000, receive 18,500, top 15,500 | 19,785, 14,768, 13,417 | route-17 |
+| Bank utilization | 53% | 54.6% routed (pending) | route-17, `scripts/check_floorplan.py --final` |
 | Receive utilization | 55% | 39.2% routed (pending; rx-3 reached 54.4% at global route but did not route) | route-15, `runs/rx_util_3.rst` |
 | Outline | about 1.2:1, die at most 79,500 um² | 309.10 x 257.04 um, 1.203:1, 79,450 um² | route-15 |
 | Plain channels | at most 12 um | 11.99 um | route-15, `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 6.3%, receive 16.6%, top 15.9% | route-15 |
-| Routing | no DRC violation | bank 0, receive 0, top 0 after each of the closure's three rounds | route-15 |
-| Partition setup and hold | not negative | bank +45.0 / +7.7 ps, receive +47.6 / +0.9 ps | route-15 sign-off |
-| Top setup and hold | not negative | setup +13.1 ps (SS), hold +14.3 ps (FF), closed, extracted | route-15 sign-off |
-| Top slew | 320 ps | 3 pins over: `esq_entry[20]` 323.4 ps (SS), `clock_gate_26/CLK` 321.0 ps (FF) | route-15 sign-off |
-| Top port skew | 58.8 ps | 72.3 ps at one of 314 port registers | route-15 sign-off |
-| Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.19% (VSS), 0.16% (VDD); receive 0.18%, 0.17%; top 1.73%, 2.01% | route-15 sign-off |
-| Flat timing | not negative, no pin over its limit | setup +7.1 ps, hold +7.7 ps; 3 pins over (400.9 ps at the net from `u_bank2/scan_out[0]`) | route-15, `scripts/flat_timing.tcl` |
-| Scan shift | every chain | 12 chains, 21,629 flops through every partition | route-15, `scripts/scan_shift.py` |
-| Reset | no control output unknown after reset | 8 outputs known | route-15, `scripts/reset_sim.py` |
-| Idle standard-cell power | at most 15% of full load | 11.2% (4.059 of 36.322 mW, typical, extracted) | route-15, `scripts/idle_power.py` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (28), receive PASS (28), top FAIL (27 passed: electrical open, port skew and record failed), ECO not run | route-15 |
+| SLVT share | at most 35% | bank 10.2% (route-17), receive 16.6%, top 15.9% (route-15) |
+| Routing | no DRC violation | bank 0, receive 0 (route-17); top 0 after each of the closure's three rounds (route-15) | route-17, route-15 |
+| Partition setup and hold | not negative | bank +26.4 / +8.0 ps, receive +47.6 / +0.9 ps | route-17 sign-off |
+| Top setup and hold | not negative | setup +13.1 ps (SS), hold +14.3 ps (FF), closed, extracted; route-17's global route -64.5 ps, not closed | route-15 sign-off, previous RTL; route-17 |
+| Top slew | 320 ps | 3 pins over: `esq_entry[20]` 323.4 ps (SS), `clock_gate_26/CLK` 321.0 ps (FF) | route-15 sign-off, previous RTL |
+| Top port skew | 58.8 ps | 72.3 ps at one of 314 port registers; bank 68.2 ps at 25 of 394 (pending) | route-15 sign-off, previous RTL; route-17 bank |
+| Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.27%, receive 0.18% (route-17); top 1.73% (VSS), 2.01% (VDD) (route-15) | sign-off |
+| Flat timing | not negative, no pin over its limit | setup +7.1 ps, hold +7.7 ps; 3 pins over (400.9 ps at the net from `u_bank2/scan_out[0]`) | route-15, previous RTL, `scripts/flat_timing.tcl` |
+| Scan shift | every chain | 12 chains, 21,629 flops through every partition | route-15, previous RTL, `scripts/scan_shift.py` |
+| Reset | no control output unknown after reset | 8 outputs known | route-15, previous RTL, `scripts/reset_sim.py` |
+| Idle standard-cell power | at most 15% of full load | 11.2% (4.059 of 36.322 mW, typical, extracted) | route-15, previous RTL, `scripts/idle_power.py` |
+| Sign-off | SIGNOFF PASS at every level | receive PASS (28); bank FAIL (26 passed: port skew, record); top and ECO of the current RTL not signed off (route-15's top, previous RTL: FAIL, 27 passed) | route-17 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## RTL freeze
 
 The RTL is frozen from commit 1bee66d, and a later change needs a reason
-from a report, a review or a failing test. None was made since.
+from a report, a review or a failing test. One was made since, at d5e760b:
+a dirty bit set at the edge of a bank read's choice now survives the read's
+clear, and a refresh interval of 0 holds the refresh prescaler at zero.
+The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
 
 ## Open items
 
-- Top electrical: the port net of `esq_entry[20]` (one buffer beside
-  `u_rx`, 195 um of wire) and four spine clock gates on a net from the east
-  channel, which the second subtree balance moved after the clock
-  repeaters were placed.
-- Top port skew at `u_event_router.u_fst_lane.g_queue[2].u_queue.entry[48]_reg`.
-- Flat timing: partition outputs such as `u_bank2/scan_out[0]` drive long
-  top nets with the bank's own driver, which the view models more strongly.
-- The top's global route leaves 2,954 overflow, nearly all horizontal over
-  the right bank column where M6 is the only horizontal layer; the detailed
-  route clears it. Spreading the received-word ports (route-16) cut the
-  part over `u_bank3` from 1,091 to 456 congested cells, and the cell
-  builder's buses over `u_bank1` remain.
-- The partition clock pins arrive up to 150 ps after their targets where
-  no trunk net is early enough (`u_rx/clk` 293 ps against 142 ps).
+- The bank's port skew at its always-on input registers (route-17) and the
+  tree stage's balance of them, which bank-18 tried but did not finish.
+- The bank's utilization, 54.6% against 53%, after the RTL change.
+- The top of the current RTL: closure, sign-off, own checks and the ECO
+  revision. Its global route left setup at -64.5 ps from `esq_ready` to
+  `u_rx/esq_ready` and 3,915 overflow, mostly M6 over the right bank
+  column.
+- The top changes of this commit (port buffers beside their pins,
+  partition scan output buffers, repeaters after the second balance, the
+  trim's move of a port register to a nearby leaf) answer route-15's
+  electrical, port skew and flat slew misses, and none has reached
+  sign-off yet.
 - Receive utilization (third attempt missed, `runs/rx_util_3.rst`).
-- The ECO revision on route-15's top, its sign-off, `make handoff` on the
-  tops and a clean `make signoff` of this commit were not run.
-- The root clock gate's enable path passed on route-15 and is not changed.
+- `make handoff` on the tops and a clean `make signoff` of this commit were
+  not run.
 - The flow-only `scan_en` bound and the bank mutant survivors are unchanged
   (`doc/verification.rst`).
 
