@@ -86,8 +86,10 @@ read route-17's bank 12.9 ps later than its sign-off):
    read_valid_q_reg         +80.0 ps     -17.2 ps
 
 The repair after the tree and the global route inserted 354 hold buffers
-in bank-18 against 368 in route-17. Bank-18's detailed route stood at
-3,591 violations after its second pass when this record was written, and its sign-off was not run.
+in bank-18 against 368 in route-17. Bank-18's detailed route went from
+14,062 violations to 143 in four passes and then stood at one violation
+from its eighth pass to its eleventh and later, so it was not finished and
+its sign-off was not run.
 
 The utilization miss is the RTL change's area (+77.6 um² of cells at the
 final stage). It is listed as pending.
@@ -126,9 +128,10 @@ the ``esq_ready`` port to ``u_rx/esq_ready``: two buffers over 200 um, with
 input's reference register at 888 ps. That port's buffer was already beside
 its pin, so the move above did not make the path.
 
-The detailed route stood at 6,845 violations after its first pass when
-this record was written. The run's closure, which would apply the trim's
-new step, had not started.
+The detailed route went from 6,845 violations to 0 in eight passes. The
+run's closure, which applies the trim's new step, had not finished when
+this record was written, so the top of the current RTL has no extracted
+timing and no sign-off.
 
 Not run
 -------

@@ -767,7 +767,7 @@ judged before the clock tree. Area is standard-cell area in um².
      - not read
      - not judged
      - 0
-     - 3,591 after 2 passes, not finished
+     - 1 from the eighth pass on, not finished
      - not judged
      - ``route_17.rst``
    * - route-17
@@ -777,6 +777,6 @@ judged before the clock tree. Area is standard-cell area in um².
      - -64.5 estimated
      - +20.0 estimated (FF)
      - 3,915 (M6 2,554, M2 725, M4 620)
-     - 6,845 after 1 pass, not finished
+     - 0 after eight passes
      - not judged
      - ``route_17.rst``
