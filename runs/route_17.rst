@@ -129,9 +129,27 @@ input's reference register at 888 ps. That port's buffer was already beside
 its pin, so the move above did not make the path.
 
 The detailed route went from 6,845 violations to 0 in eight passes. The
-run's closure, which applies the trim's new step, had not finished when
-this record was written, so the top of the current RTL has no extracted
-timing and no sign-off.
+closure's clock trim then found port registers up to 114 ps before the
+clock's mean on the extraction, planned 12 delay buffers, and found no
+register that a nearby leaf of its own gate could take:
+
+.. code-block:: none
+
+   [INFO FLW-1044] clkbuf_1_0__f__11796_: 8 port registers up to 113.8 ps before the mean, to take a delay buffer.
+   [INFO FLW-1044] clkbuf_leaf_1_clk_regs: 3 port registers up to 76.5 ps before the mean, to take a delay buffer.
+   [INFO FLW-1045] Clock trim for clk: 12 changes planned, band 48.8 ps about 843.6 ps.
+   Extracted slack before repair, the trimmed nets estimated
+     slow   setup    -90.8 ps, total    -239.5 ps   hold      1.9 ps
+     fast   setup   +237.2 ps                       hold     -5.8 ps
+   Estimated slack after repair
+     slow   setup    -28.5 ps, total     -64.2 ps   hold     20.3 ps
+     fast   setup   +245.4 ps                       hold      2.2 ps
+
+The closure's route and later rounds had not finished when this record was
+written, so the top of the current RTL has no sign-off. Route-15's trim
+planned changes for port registers after the mean; here they stand before
+it, which the partition clock pins' new arrivals (all within 10 ps of
+their targets) may explain and which was not checked.
 
 Not run
 -------
