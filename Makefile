@@ -71,9 +71,13 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	@awk '/cells$$/ { print "$*: " $$1 " cells" }' build/$*/reports/asap7/$*/base/synth_stat.txt | tail -1
 
 # FLOORPLAN
+# The flow reads a partition's LEF by date but not its Liberty views, so
+# the top restarts at its floorplan when the content of any view changes:
+# the receive partition's closure changed its views and not its LEF.
+partition_views = $(if $(filter cce_top,$(1)),$(foreach level,$(PARTITIONS),$(addprefix build/$(level)/,$(call view_files,$(level)))))
 .PHONY: $(addprefix floorplan-,$(LEVELS))
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
-	$(call restart_after,$*,2_1_floorplan.odb,flow/common/common.mk flow/$*/config.mk flow/$*/pins.tcl flow/common/floorplan.tcl flow/common/fastroute.tcl $(wildcard flow/$*/fastroute.tcl) flow/scan/swap.tcl)
+	$(call restart_after,$*,2_1_floorplan.odb,flow/common/common.mk flow/$*/config.mk flow/$*/pins.tcl flow/common/floorplan.tcl flow/common/fastroute.tcl $(wildcard flow/$*/fastroute.tcl) flow/scan/swap.tcl $(call partition_views,$*))
 	$(call restart_after,$*,2_2_floorplan_macro.odb,flow/$*/macros.tcl)
 	$(call restart_after,$*,2_4_floorplan_pdn.odb,$(wildcard flow/$*/pdn.tcl) flow/common/pdn_partition.tcl)
 	$(call orfs,$*) floorplan
@@ -176,7 +180,10 @@ gds_inputs = $(call results,$(1))/6_final.def $(if $(filter cce_top,$(1)),$(fore
 # its incremental route stood at 208 violations from its eighth pass on
 # (runs/route_10.rst), on route-13's it routed clean (runs/route_13.rst),
 # and on route-14's it stood at 2,822 in the spine (runs/route_14.rst).
-CLOSED_LEVELS = cce_top
+# The receive partition's route on the tree stage of 5ae97aa left hold at
+# -0.1 ps at the slow corner from scan_in[0] to the chain's first register,
+# which the flow's repair had left at +10 ps on global-route parasitics.
+CLOSED_LEVELS = cce_rx cce_top
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \

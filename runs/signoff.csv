@@ -32,19 +32,19 @@ cce_rx,bench_load_start_ns,6379.21
 cce_rx,bench_release_to_beat_cycles,10
 cce_rx,bench_rx_cell_interval_cycles,4.007
 cce_rx,bench_saturated_grants,81
-cce_rx,cell_area_um2,3251.97
+cce_rx,cell_area_um2,3252.29
 cce_rx,core_area_um2,14632.6
 cce_rx,die_area_um2,15047.7
 cce_rx,excepted_endpoints,80
 cce_rx,exceptions,6
-cce_rx,hold_slack_ns,0.000923
+cce_rx,hold_slack_ns,0.010286
 cce_rx,max_delays_ns,1.176
 cce_rx,period_ns,1.176
-cce_rx,power_mw,26.5374
-cce_rx,setup_slack_ns,0.047627
+cce_rx,power_mw,26.5388
+cce_rx,setup_slack_ns,0.044069
 cce_rx,synth_cells,14764
 cce_rx,timed_endpoints,19392
-cce_rx,wire_length_um,242704
+cce_rx,wire_length_um,242983
 cce_top,bench_cell_interval_cycles,6
 cce_top,bench_event_interval_cycles,1
 cce_top,bench_event_to_beat_cycles,18
