@@ -831,3 +831,23 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - not judged
      - ``route_18.rst``
+   * - route-19
+     - ``cce_rx``
+     - M3 blocked between supply via columns; sign-off FAIL (hold -0.1 ps SS at scan_in[0])
+     - not read
+     - not read
+     - -0.1 (SS)
+     - 0
+     - 0 after 15 passes
+     - not judged
+     - ``route_19.rst``
+   * - route-19
+     - ``cce_rx``
+     - closure added 9 hold buffers; SIGNOFF PASS (27), recorded
+     - +44.1 at sign-off
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,252 (39.2%)
+     - ``route_19.rst``

@@ -13,19 +13,18 @@ top level (`cce_top`), with 28 SRAM macros.
 
 ![Top level routed on the 309.10 x 257.04 um die (route-15, closed, previous RTL): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
-**Status: the bank is signed off; the receive partition, the top and the
-ECO revision of the current flow are not.** The RTL changed at d5e760b for
-two faults that the bench's new tests show (`runs/route_17.rst`). Route-18
-(`runs/route_18.rst`) laid out the bank with the scripts of 12b8ef0, which
-gives SIGNOFF PASS with 27 checks, setup +55.8 ps and hold +1.5 ps, and its
-record is renewed. The receive partition gave SIGNOFF PASS with 28 checks in
-route-17, with the tree stage before 5ae97aa; the tree stage of this commit
-moves 9 of its registers, so `make` builds it again, and route-18's rebuild
-was not finished (its detailed route stood at one violation). The top of
-the current RTL was not built on route-18's partitions, and its ECO
-revision was not built; the top figures below are route-15's, on the
-previous RTL. Open items stand in `signoff/pending`, and the history is in
-`runs/`.
+**Status: the bank and the receive partition are signed off; the top and
+the ECO revision of the current RTL are not.** The RTL changed at d5e760b
+for two faults that the bench's new tests show (`runs/route_17.rst`).
+Route-18 (`runs/route_18.rst`) laid out the bank with the scripts of
+12b8ef0, which gives SIGNOFF PASS with 27 checks, setup +55.8 ps and hold
++1.5 ps. Route-19 (`runs/route_19.rst`) laid out the receive partition
+with the scripts of 1cf5a44, which gives SIGNOFF PASS with 27 checks,
+setup +44.1 ps and hold +10.3 ps. Both records are renewed. The top of the
+current RTL on these partitions was started in route-19 and is not closed
+or signed off, and its ECO revision was not built; the top figures below
+are route-15's, on the previous RTL. Open items stand in `signoff/pending`,
+and the history is in `runs/`.
 
 ## Targets and results
 
@@ -40,21 +39,21 @@ previous RTL. Open items stand in `signoff/pending`, and the history is in
 | Register clock slew | 60 ps at the typical corner | 34.8 ps, 0 of 2,384 pins over | route-15 sign-off, previous RTL |
 | Cells (synthesis) | bank about 20,000, receive 18,500, top 15,500 | 19,785, 14,768, 13,417 | route-17 |
 | Bank utilization | 53% | 55.1% routed (pending) | route-18, `scripts/check_floorplan.py --final` |
-| Receive utilization | 55% | 39.2% routed (pending; rx-3 reached 54.4% at global route but did not route) | route-15, `runs/rx_util_3.rst` |
+| Receive utilization | 55% | 39.2% routed (pending; rx-3 reached 54.4% at global route but did not route) | route-19, `runs/rx_util_3.rst` |
 | Outline | about 1.2:1, die at most 79,500 um² | 309.10 x 257.04 um, 1.203:1, 79,450 um² | route-15 |
 | Plain channels | at most 12 um | 11.99 um | route-15, `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 10.1% (route-18), receive 16.6%, top 15.9% (route-15) |
-| Routing | no DRC violation | bank 0 (route-18), receive 0 (route-17); top 0 after each of the closure's three rounds (route-15) | route-18, route-17, route-15 |
-| Partition setup and hold | not negative | bank +55.8 / +1.5 ps (route-18), receive +47.6 / +0.9 ps (route-17) | sign-off |
+| SLVT share | at most 35% | bank 10.1% (route-18), receive 16.6% (route-19), top 15.9% (route-15) |
+| Routing | no DRC violation | bank 0 (route-18), receive 0 (route-19); top 0 after each of the closure's three rounds (route-15) | route-18, route-19, route-15 |
+| Partition setup and hold | not negative | bank +55.8 / +1.5 ps (route-18), receive +44.1 / +10.3 ps (route-19) | sign-off |
 | Top setup and hold | not negative | setup +13.1 ps (SS), hold +14.3 ps (FF), closed, extracted; route-17's global route -64.5 ps, not closed | route-15 sign-off, previous RTL; route-17 |
 | Top slew | 320 ps | 3 pins over: `esq_entry[20]` 323.4 ps (SS), `clock_gate_26/CLK` 321.0 ps (FF) | route-15 sign-off, previous RTL |
-| Port skew | 58.8 ps | top 72.3 ps at one of 314 port registers (route-15, previous RTL); bank 23.4 ps, 0 of 394 over (route-18) | sign-off |
-| Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.23% (route-18), receive 0.18% (route-17); top 1.73% (VSS), 2.01% (VDD) (route-15) | sign-off |
+| Port skew | 58.8 ps | top 72.3 ps at one of 314 port registers (route-15, previous RTL); bank 23.4 ps, 0 of 394 over (route-18); receive 23.5 ps (route-19) | sign-off |
+| Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.23% (route-18), receive 0.18% (route-19); top 1.73% (VSS), 2.01% (VDD) (route-15) | sign-off |
 | Flat timing | not negative, no pin over its limit | setup +7.1 ps, hold +7.7 ps; 3 pins over (400.9 ps at the net from `u_bank2/scan_out[0]`) | route-15, previous RTL, `scripts/flat_timing.tcl` |
 | Scan shift | every chain | 12 chains, 21,629 flops through every partition | route-15, previous RTL, `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | 8 outputs known | route-15, previous RTL, `scripts/reset_sim.py` |
 | Idle standard-cell power | at most 15% of full load | 11.2% (4.059 of 36.322 mW, typical, extracted) | route-15, previous RTL, `scripts/idle_power.py` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (28, route-17, tree stage before 5ae97aa); top and ECO of the current RTL not signed off (route-15's top, previous RTL: FAIL, 27 passed) | route-18, route-17 |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (27, route-19); top and ECO of the current RTL not signed off (route-15's top, previous RTL: FAIL, 27 passed) | route-18, route-19 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -68,23 +67,31 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
 
 ## Open items
 
-- The receive partition on the current tree stage: route-18's rebuild
-  stood at one violation (M3 to a VDD strap on `_02606_`) from its 14th
-  pass, and was not finished or signed off. The route repair before the
-  fill (`flow/common/route_repair.tcl`) did not cure the bank's stalled
-  route either: it stopped once on DRT-1231 and then stood at two.
-- The bank's utilization, 55.1% against 53%, after the RTL change and the
-  scan enable split.
-- The top of the current RTL on route-18's partitions: tree, route,
-  closure, sign-off, own checks and the ECO revision. The root gate is now
-  an ICGx5; a scratch top on route-17's views read setup +20.2 ps after the
-  repair at its global route, where route-17's read -64.5 ps, but no
-  extraction of it was made. Route-17's closure read -54.2 ps after its
-  first round, on paths that took hold buffers (`runs/route_18.rst`).
+- The top of the current RTL on route-18's bank and route-19's receive
+  partition: tree, route, closure, sign-off, own checks and the ECO
+  revision. The root gate is now an ICGx5; a scratch top on route-17's
+  views read setup +20.2 ps after the repair at its global route, where
+  route-17's read -64.5 ps, but no extraction of it was made. Route-17's
+  closure read -54.2 ps after its first round, on paths that took hold
+  buffers (`runs/route_18.rst`).
 - The top changes of 5ae97aa (port buffers beside their pins, partition
   scan output buffers, repeaters after the second balance, the trim's move
   of a port register to a nearby leaf) have not reached sign-off.
+- The bank's utilization, 55.1% against 53%, after the RTL change and the
+  scan enable split.
 - Receive utilization (third attempt missed, `runs/rx_util_3.rst`).
+- The closure judges the flow's SDC, whose `scan_en` bound to the ring
+  clock's registers no sign-off mode times, so on the receive partition it
+  runs all three rounds (27 minutes more) with nothing left to repair.
+- The route repair before the fill (`flow/common/route_repair.tcl`) has not
+  yet cured a stalled route: on the bank and on the receive partition it
+  stopped on DRT-1231 at a pin that it had not touched, and then routed the
+  whole design again. The stalls were cured by blockages ahead of the
+  detailed route instead.
+- The partitions' detailed routes of route-18 and route-19 ran at 8, 11 and
+  12 threads (`ORFS_ARGS`) against the Makefile's 7; the router gave the
+  same database at 4 and 7 threads on the bank, but a rebuild at 7 was not
+  run.
 - `make handoff` on the tops and a clean `make signoff` of this commit were
   not run.
 - The flow-only `scan_en` bound and the bank mutant survivors are unchanged
