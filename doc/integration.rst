@@ -8,13 +8,12 @@ module ``cce_bank``) and one receive partition (``u_rx``, module
 deliver two revisions of the top: the base, and the ECO revision for the
 next chip floorplan. The partitions are the same in both.
 
-The partitions are signed off (bank route-7, receive partition route-10,
-both again in clean-1). The top is not: route-13's closed top and its ECO
-passed every check but the kit's 320 ps transition limit, which the top's
-SDC set after that run, and the clean rebuild of clean-1 and the top of
-route-14 miss setup, hold and the clock limits (see Open items). Figures below
-name the run that made them. Those that rest on the SRAMs' typical-only
-views are estimates.
+The partitions of the current RTL are signed off (bank route-18, receive
+partition route-19). The top of the current RTL is not: it was not yet
+closed or signed off on those partitions, and the top figures below are
+from route-13's closed top on an earlier RTL (see Open items). Figures
+below name the run that made them. Those that rest on the SRAMs'
+typical-only views are estimates.
 
 Outline and layers
 ------------------
@@ -244,13 +243,13 @@ partitions' own figures:
      - Port skew, SS
      - Run
    * - ``cce_bank``
-     - 453.4 ps
-     - 51.3 ps (394 port registers)
-     - route-7 view; skew route-4
+     - 464.4 ps
+     - 23.4 ps (394 port registers)
+     - route-18
    * - ``cce_rx``
-     - 452.7 ps
-     - 22.0 ps
-     - route-10
+     - 453.3 ps
+     - 23.5 ps
+     - route-19
 
 Port budgets
 ------------

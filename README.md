@@ -96,7 +96,7 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
   not run.
 - The flow-only `scan_en` bound and the bank mutant survivors are unchanged
   (`doc/verification.rst`).
-- `doc/integration.rst` still gives route-13's clock and top figures.
+- `doc/integration.rst` still gives route-13's top clock figures.
 
 ## Building
 
