@@ -107,3 +107,27 @@ Liberty views, so a top that had been placed on the views before the
 closure was not placed again. The top now restarts at its floorplan when
 the content of any partition view changes (1cf5a44), and was built again
 from there.
+
+Top on route-18's bank and route-19's receive partition (ec304af)
+-----------------------------------------------------------------
+
+The top was built from its floorplan on the partitions' final views, with
+the root gate of 79bfeeb and the scan enable split:
+
+.. code-block:: none
+
+   [INFO FLW-0956] 31 scan enable nets of more than 32 loads split by 137 buffers.
+   [INFO FLW-1082] Root clock gate u_root_gate.u_icg: ICGx1_ASAP7_75t_R swapped for ICGx5_ASAP7_75t_R.
+
+The tree stage took 47.6 minutes and the global route stage 12.3. The
+global route overflowed 2,705 (M6 1,680, M4 714, M2 290), against 3,915 on
+route-17's top, whose detailed route cleared it. The repair at the global
+route:
+
+.. code-block:: none
+
+   repair_design   275 slew and 1 capacitance violations, 564 buffers in 264 nets, 59 resized
+   setup           -89.0 ps (scan_out[8]) to +0.9 ps, 63 resized, 8 buffers
+   hold            -10.2 ps (u_packer.u_cell_builder.queue_entry[467]_reg/SI) to +20.1 ps, 36 buffers
+
+Route-17's top had read -64.5 ps after the same repair.

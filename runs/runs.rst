@@ -851,3 +851,13 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0
      - 3,252 (39.2%)
      - ``route_19.rst``
+   * - route-19
+     - ``cce_top``
+     - on route-18's bank and route-19's receive partition; tree stage and global route
+     - +0.9 estimated after repair
+     - 0 estimated
+     - +20.1 estimated
+     - 2,705
+     - not run
+     - not judged
+     - ``route_19.rst``
