@@ -131,3 +131,36 @@ route:
    hold            -10.2 ps (u_packer.u_cell_builder.queue_entry[467]_reg/SI) to +20.1 ps, 36 buffers
 
 Route-17's top had read -64.5 ps after the same repair.
+
+The detailed route cleared the overflow and went to 0 in five passes and
+44 minutes, and the route repair had nothing to do:
+
+.. code-block:: none
+
+   7,592  1,172  918  27  0
+   [INFO FLW-1071] The detailed route left no violation; no net is routed again.
+
+The closure's clock trim, on the extraction of that top:
+
+.. code-block:: none
+
+   [INFO FLW-1043] clkbuf_leaf_6_clk_regs: 1 port registers up to 101.6 ps after the mean, to skip clock_repeater_14 (33.2 ps).
+   [INFO FLW-1043] clkbuf_leaf_7_clk_regs: 2 port registers up to 123.5 ps after the mean, to skip clock_repeater_14 (33.2 ps).
+   [INFO FLW-1044] clkbuf_leaf_25_gated_clk_regs: 8 port registers up to 61.2 ps before the mean, to take a delay buffer.
+   [INFO FLW-1045] Clock trim for clk: 4 changes planned, band 48.8 ps about 681.2 ps.
+
+and its first round's repair:
+
+.. code-block:: none
+
+                                       slow setup   slow hold   fast setup   fast hold
+   extracted, trimmed nets estimated     +10.9        +42.7       +241.3    -15.9 (34 endpoints)
+   after repair, 52 cells added           +7.4        +54.1       +266.3    +20.0
+
+The root gate of 79bfeeb has done what route-17's probe asked: the
+extracted top meets setup before any closure (route-17's closure read
+-54.2 ps after its first round). The session ended in the closure's first
+incremental route (108 nets), so the routed and closed top, its sign-off,
+the own checks and the ECO revision on it were not reached. The base top's
+routed database is kept in the build folder, and the closure starts again
+from it.

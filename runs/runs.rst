@@ -861,3 +861,13 @@ judged before the clock tree. Area is standard-cell area in um².
      - not run
      - not judged
      - ``route_19.rst``
+   * - route-19
+     - ``cce_top``
+     - detailed route; closure stopped in its first incremental route
+     - +10.9 extracted before repair, +7.4 estimated after
+     - 0
+     - -15.9 (FF, 34 endpoints) extracted, +20.0 estimated after
+     - 0
+     - 0 after 5 passes
+     - not judged
+     - ``route_19.rst``

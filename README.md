@@ -21,11 +21,11 @@ Route-18 (`runs/route_18.rst`) laid out the bank with the scripts of
 +1.5 ps. Route-19 (`runs/route_19.rst`) laid out the receive partition
 with the scripts of 1cf5a44, which gives SIGNOFF PASS with 27 checks,
 setup +44.1 ps and hold +10.3 ps. Both records are renewed. The top of the
-current RTL on these partitions reached its detailed route in route-19
-(setup +0.9 ps and hold +20.1 ps estimated after the repair at its global
-route, overflow 2,705) and is not routed, closed or signed off, and its ECO
-revision was not built; the top figures below are route-15's, on the
-previous RTL. Open items stand in `signoff/pending`,
+current RTL on these partitions was routed in route-19 with 0 violations,
+and its extraction read setup +10.9 ps and hold -15.9 ps (fast) ahead of
+the closure, whose first round was not finished. It is not closed or
+signed off, and its ECO revision was not built; the top figures below are
+route-15's, on the previous RTL. Open items stand in `signoff/pending`,
 and the history is in `runs/`.
 
 ## Targets and results
@@ -47,7 +47,7 @@ and the history is in `runs/`.
 | SLVT share | at most 35% | bank 10.1% (route-18), receive 16.6% (route-19), top 15.9% (route-15) |
 | Routing | no DRC violation | bank 0 (route-18), receive 0 (route-19); top 0 after each of the closure's three rounds (route-15) | route-18, route-19, route-15 |
 | Partition setup and hold | not negative | bank +55.8 / +1.5 ps (route-18), receive +44.1 / +10.3 ps (route-19) | sign-off |
-| Top setup and hold | not negative | setup +13.1 ps (SS), hold +14.3 ps (FF), closed, extracted (route-15, previous RTL); route-19's global route +0.9 / +20.1 ps estimated, not routed | route-15 sign-off; route-19 |
+| Top setup and hold | not negative | setup +13.1 ps (SS), hold +14.3 ps (FF), closed, extracted (route-15, previous RTL); route-19's routed base +10.9 / -15.9 ps extracted, not closed | route-15 sign-off; route-19 |
 | Top slew | 320 ps | 3 pins over: `esq_entry[20]` 323.4 ps (SS), `clock_gate_26/CLK` 321.0 ps (FF) | route-15 sign-off, previous RTL |
 | Port skew | 58.8 ps | top 72.3 ps at one of 314 port registers (route-15, previous RTL); bank 23.4 ps, 0 of 394 over (route-18); receive 23.5 ps (route-19) | sign-off |
 | Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.23% (route-18), receive 0.18% (route-19); top 1.73% (VSS), 2.01% (VDD) (route-15) | sign-off |
@@ -70,12 +70,12 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
 ## Open items
 
 - The top of the current RTL on route-18's bank and route-19's receive
-  partition: detailed route, closure, sign-off, own checks and the ECO
-  revision. With the ICGx5 root gate its global route stage read setup
-  +0.9 ps and hold +20.1 ps after repair (route-17: -64.5 ps), with 2,705
-  of overflow, mostly M6 (`runs/route_19.rst`). No extraction of it was
-  made; route-17's closure read -54.2 ps after its first round, on paths
-  that took hold buffers (`runs/route_18.rst`).
+  partition: closure, sign-off, own checks and the ECO revision. With the
+  ICGx5 root gate it routed to 0 violations, and its extraction read setup
+  +10.9 ps and hold -15.9 ps at 34 fast endpoints, with port registers up
+  to 123.5 ps after the mean that the clock trim moves; the closure's first
+  round estimated +7.4 ps and +20.0 ps after its repair and was stopped in
+  its incremental route (`runs/route_19.rst`).
 - The top changes of 5ae97aa (port buffers beside their pins, partition
   scan output buffers, repeaters after the second balance, the trim's move
   of a port register to a nearby leaf) have not reached sign-off.
