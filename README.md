@@ -11,7 +11,7 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Top level routed on the 309.10 x 257.04 um die (route-15, closed, previous RTL): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
+![Top level routed on the 309.10 x 257.04 um die (route-19, routed, before closure): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
 **Status: the bank and the receive partition are signed off; the top and
 the ECO revision of the current RTL are not.** The RTL changed at d5e760b
