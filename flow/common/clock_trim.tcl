@@ -16,9 +16,12 @@
 #   whose registers stand within half the band of the mean, where one is;
 # - a port register that comes more than the band after the mean has the
 #   lowest cell of its branch whose driver is a buffer, itself driven by a
-#   buffer, take its clock from that driver's input, when the buffer's delay
-#   takes no port register below the cell beyond the band before the mean;
-#   a clock gate drives its branch weakly, so no cell below a gate moves up
+#   buffer, take its clock from a net higher in the tree. Where a pin of
+#   such a net stands near the cell and its arrival brings the branch's port
+#   registers within the band, the nearest one is tapped. Otherwise the
+#   cell takes its clock from its driver's input, when the buffer's delay
+#   takes no port register below the cell beyond the band before the mean.
+#   A clock gate drives its branch weakly, so no cell below a gate moves up
 #   onto the gate's own output;
 # - a port register that comes more than the band before the mean gets a
 #   delay buffer in front of the tree cell that drives it.
@@ -116,6 +119,43 @@ proc trim_gating_root { net } {
   return NULL
 }
 
+# The pin of a net above a tree cell, through buffers and below the same
+# clock gate, that stands nearest the cell within reach and whose arrival
+# would bring the port registers below the cell, from earliest to latest
+# off the mean, within the band. The stub to the pin is not estimated.
+# Returns the net, its distance and the shift, or nothing.
+proc trim_nearest_tap { cell earliest latest band reach } {
+  lassign [$cell getLocation] x y
+  set input_latency [trim_latency [trim_clock_input $cell]]
+  set net [[trim_clock_input $cell] getNet]
+  set best {}
+  for { set level 0 } { $level < 32 } { incr level } {
+    set driver [trim_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr { abs($pin_x - $x) + abs($pin_y - $y) }]
+      if { $distance > $reach } {
+        continue
+      }
+      set shift [expr { [trim_latency $iterm] - $input_latency }]
+      if { $latest + $shift > $band || $earliest + $shift < -$band } {
+        continue
+      }
+      if { $best == {} || $distance < [lindex $best 1] } {
+        set best [list $net $distance $shift]
+      }
+    }
+  }
+  return $best
+}
+
 # Registers below a tree net, through buffers.
 proc trim_registers_below { net } {
   set registers {}
@@ -140,7 +180,7 @@ proc trim_registers_below { net } {
 
 # PLAN
 # Written as one command a line: move_register REGISTER NET, take_higher
-# CELL, add_delay CELL.
+# CELL, tap CELL NET, add_delay CELL.
 proc clock_trim_plan { clock_name margin path } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -307,6 +347,13 @@ proc clock_trim_plan { clock_name margin path } {
     }
   }
 
+  # On route-19's top the leaf of four late port registers, in the east
+  # channel, took its clock from repeaters at the north edge over 99 um of
+  # wire back down, while the trunk below them passed 49 um away; skipping
+  # one repeater left them 90 ps after the mean. A stub of up to 60 um from
+  # a BUFx24 adds a few picoseconds at the slow corner, which the band's
+  # margin covers.
+  set tap_reach [expr { 60 * $dbu }]
   foreach cell_name [dict keys $moves] {
     set cell [$block findInst $cell_name]
     set driver [[trim_driver [[trim_clock_input $cell] getNet]] getInst]
@@ -316,9 +363,17 @@ proc clock_trim_plan { clock_name margin path } {
         lappend moved [dict get $offsets $name]
       }
     }
-    set saving [expr { [trim_latency [$driver findITerm Y]] - [trim_latency [$driver findITerm A]] }]
     set earliest [tcl::mathfunc::min {*}$moved]
     set latest [tcl::mathfunc::max {*}$moved]
+    set tap [trim_nearest_tap $cell $earliest $latest $band $tap_reach]
+    if { $tap != {} } {
+      lassign $tap net distance shift
+      lappend plan [list tap $cell_name [$net getName]]
+      utl::info FLW 1051 [format "%s: %d port registers up to %.1f ps after the mean, to tap %s %.1f um away (%.1f ps)." \
+        $cell_name [llength $moved] $latest [$net getName] [expr { double($distance) / $dbu }] $shift]
+      continue
+    }
+    set saving [expr { [trim_latency [$driver findITerm Y]] - [trim_latency [$driver findITerm A]] }]
     if { $earliest - $saving < -$band } {
       utl::warn FLW 1042 [format "%s: %d port registers from %.1f to %.1f ps off the mean, and %s takes %.1f ps." \
         $cell_name [llength $moved] $earliest $latest [$driver getName] $saving]
@@ -402,6 +457,13 @@ proc clock_trim_apply { path } {
         lappend nets $net $higher
         $input disconnect
         $input connect $higher
+      }
+      tap {
+        set input [trim_clock_input $inst]
+        set net [$block findNet $target]
+        lappend nets [$input getNet] $net
+        $input disconnect
+        $input connect $net
       }
       add_delay {
         set input [trim_clock_input $inst]
