@@ -562,6 +562,6 @@ utl::report $count
 
 # ROUTING
 eco_unroute [eco_nets_to_route $cell_record $net_record]
-eco_route
+eco_route $cell_record
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
