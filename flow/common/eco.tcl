@@ -179,7 +179,11 @@ proc eco_unroute { nets } {
 # they are legalized again with a wider clearance and their nets routed
 # again, and the route starts over. No net is ripped up for it: on route-14's
 # top the old retry destroyed the 101-pin scan enable net of present[41]_reg
-# and the route stalled. A pin with no changed cell beside it stops the
+# and the route stalled. A pin with no changed cell beside it has its own
+# cell moved to the nearest free sites in its row, unless the cell drives a
+# clock net, and then legalized and routed again like the others: the ECO
+# on route-19's closed top stopped at ftx_data[234]_reg/SI, whose nearest
+# changed cell stood 2.5 um away. A pin that neither cure reaches stops the
 # stage.
 proc eco_pins_without_access { log } {
   set pins {}
@@ -194,6 +198,70 @@ proc eco_pins_without_access { log } {
     lappend pins $iterm
   }
   return $pins
+}
+
+proc eco_drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest free position, one to eight sites to either side, within the
+# cell's row. Fill is removed during the route, so only functional cells
+# and taps stand in the way.
+proc eco_shift_to_free_sites { inst } {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set row_box {}
+  foreach row [$block getRows] {
+    set candidate [$row getBBox]
+    if { [$candidate yMin] <= [$box yMin] && [$candidate yMax] >= [$box yMax] \
+      && [$candidate xMin] <= [$box xMin] && [$candidate xMax] >= [$box xMax] } {
+      set row_box $candidate
+      set site_width [[$row getSite] getWidth]
+      break
+    }
+  }
+  if { $row_box == {} } {
+    return 0
+  }
+  set reach [expr { 8 * $site_width }]
+  set others {}
+  foreach other [$block getInsts] {
+    if { $other == $inst || [[$other getMaster] getType] == "CORE_SPACER" } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] \
+      && [$other_box xMin] < [$box xMax] + $reach && [$other_box xMax] > [$box xMin] - $reach } {
+      lappend others [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set shift [expr { $step * $site_width }]
+    set low [expr { [$box xMin] + $shift }]
+    set high [expr { [$box xMax] + $shift }]
+    if { $low < [$row_box xMin] || $high > [$row_box xMax] } {
+      continue
+    }
+    set free 1
+    foreach span $others {
+      if { [lindex $span 0] < $high && [lindex $span 1] > $low } {
+        set free 0
+        break
+      }
+    }
+    if { $free } {
+      $inst setLocation [expr { $x + $shift }] $y
+      return 1
+    }
+  }
+  return 0
 }
 
 proc eco_clear_pin_access { record pins } {
@@ -212,7 +280,17 @@ proc eco_clear_pin_access { record pins } {
   }
   set crowding [lsort -unique $crowding]
   if { [llength $crowding] == 0 } {
-    return {}
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      if { [eco_is_own_cell $inst] && ![eco_drives_clock $inst] && [eco_shift_to_free_sites $inst] } {
+        lappend crowding $inst
+      }
+    }
+    set crowding [lsort -unique $crowding]
+    if { [llength $crowding] == 0 } {
+      return {}
+    }
+    utl::info FLW 979 "[llength $crowding] cells of pins without access moved within their rows."
   }
   set nets {}
   foreach inst $crowding {
