@@ -189,18 +189,29 @@ orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   FLOW_VARIANT=close NUM_CORES=$(threads_$(1)) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
 
-close_inputs = $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds flow/common/close.tcl \
+# The closed layout's GDS is streamed again on its own when a partition's
+# GDS changes. Each stream carries a new date, and while the base GDS stood
+# among the closure's inputs, a partition streamed again restarted the
+# top's whole closure.
+close_inputs = $(call results,$(1))/6_final.odb flow/common/close.tcl \
   flow/common/eco.tcl flow/common/clock_trim.tcl flow/sdc/$(1).sdc
+close_gds_inputs = $(call closed,$(1))/6_final.def \
+  $(if $(filter cce_top,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/final.gds))
 .PHONY: $(addprefix close-,$(LEVELS))
 $(addprefix close-,$(LEVELS)): close-%:
 	@if $(call stale,build/$*/close.inputs,$(call close_inputs,$*)) || [ ! -e build/$*/final.odb ]; then \
 	  mkdir -p $(call closed,$*) && \
 	  cp $(call results,$*)/6_final.odb $(call closed,$*)/close_base.odb && \
 	  $(call orfs_close,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/close.tcl RUN_LOG_NAME_STEM=close && \
-	  $(call orfs_close,$*) do-6_report do-gds && \
+	  $(call orfs_close,$*) do-6_report && \
 	  cp $(call closed,$*)/6_final.odb build/$*/final.odb && \
-	  cp $(call closed,$*)/6_final.gds build/$*/final.gds && \
+	  rm -f build/$*/close_gds.inputs && \
 	  $(call stamp,build/$*/close.inputs,$(call close_inputs,$*)); \
+	fi
+	@if $(call stale,build/$*/close_gds.inputs,$(call close_gds_inputs,$*)) || [ ! -e build/$*/final.gds ]; then \
+	  $(call orfs_close,$*) do-gds && \
+	  cp $(call closed,$*)/6_final.gds build/$*/final.gds && \
+	  $(call stamp,build/$*/close_gds.inputs,$(call close_gds_inputs,$*)); \
 	fi
 
 # ECO
