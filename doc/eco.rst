@@ -83,10 +83,12 @@ The procedures of the round are in ``flow/common/eco.tcl``.
 8. The wires of every net whose pins changed or moved, or that has a new,
    moved or resized cell, are destroyed. Global and detailed routes follow.
    An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
-   without access point) on a net that it was not given; the wires of the
-   nets named are then destroyed too and the route run again, at most three
-   times. Fill and the supply connections follow, and the result is written
-   as the variant's ``6_1_fill.odb``.
+   without access point) at a cell that it did not change. The changed
+   cells beside that cell are then legalized again with a wider clearance,
+   or, with none beside it, the cell itself moves to the nearest free sites
+   of its row, and their nets are routed again, at most three times. Fill
+   and the supply connections follow, and the result is written as the
+   variant's ``6_1_fill.odb``.
 9. The flow's own steps finish it (``do-6_report do-gds``), and the target
    copies ``final.odb``, ``final.gds`` and the base's synthesis netlist,
    which the ECO shares, into ``build/cce_top_eco``.

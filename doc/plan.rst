@@ -339,9 +339,11 @@ read the top's registers 59 ps early on average and up to 133 ps early on
 the longest branches. Since the error of a single subtree can still reach
 about 40 ps, the closure stage on the routed top trims the extracted tree:
 a register left on a trunk net joins the nearest leaf net, a late port
-register's branch takes its clock one buffer higher up its chain, and an
-early one takes a delay buffer, each planned at the slow corner within
-10 ps of the port skew limit (``flow/common/clock_trim.tcl``).
+register's branch takes its clock from the nearest pin higher in its tree
+(within 60 um) whose arrival brings it within the limit, or else one
+buffer higher up its chain, and an early one takes a delay buffer, each
+planned at the slow corner within 10 ps of the port skew limit
+(``flow/common/clock_trim.tcl``).
 
 Before the tree, the top's register scan enable nets of more than 32 loads
 are halved across their longer side until each part holds 24 loads at
