@@ -9,9 +9,10 @@ deliver two revisions of the top: the base, and the ECO revision for the
 next chip floorplan. The partitions are the same in both.
 
 The partitions of the current RTL are signed off (bank route-18, receive
-partition route-19). The top of the current RTL is not: it was not yet
-closed or signed off on those partitions, and the top figures below are
-from route-13's closed top on an earlier RTL (see Open items). Figures
+partition route-19). The top of the current RTL was closed on them in
+route-19 and passes every sign-off check but the one that asks for the
+receive partition's present GDS to be judged by its own run; the ECO
+revision on it is not built yet. Figures
 below name the run that made them. Those that rest on the SRAMs'
 typical-only views are estimates.
 
@@ -62,7 +63,7 @@ West and east pins stand in columns on M4 at a 0.192 um pitch, and the
 north pins in one column on M5 at 0.192 um, centred on the edge. The exact
 positions are those of the hand-off LEF. Every output is driven from a flop
 through buffers only, and every port that switches has a buffer beside its
-pin (sign-off's electrical check, route-13).
+pin (sign-off's electrical check, route-19).
 
 Events and received words, ``clk``:
 
@@ -206,23 +207,17 @@ period).
      - Value
      - Run
    * - ``clk`` mean register arrival
-     - 689.3 ps
-     - route-13, closed top
+     - 680.4 ps
+     - route-19, closed top
    * - ``clk`` port skew
-     - 47.9 ps (0 of 314 port registers over 58.8 ps)
-     - route-13, closed top
-   * - ``clk`` port skew
-     - 56.5 ps
-     - clean-1
-   * - ``clk`` port skew
-     - 89.7 ps at one register
-     - route-14, base before closure
+     - 48.6 ps (0 of 314 port registers over 58.8 ps)
+     - route-19, closed top
    * - ``clk`` slew at a register, TT
-     - 21.9 ps (limit 60 ps)
-     - route-13, closed top
+     - 37.4 ps (limit 60 ps)
+     - route-19, closed top
    * - ``ring_clk`` mean register arrival
-     - not recorded
-     -
+     - 417.4 ps
+     - route-19, closed top
    * - ``clk`` mean arrival at TT and FF
      - not recorded
      -
@@ -260,8 +255,8 @@ count from the mean clock arrival at the top's own registers, not from the
 clock pin: the SDC names the register nearest that mean at every corner as
 the reference pin of each delay. A chip register that launches into the
 block must therefore have its data at the pin no later than the budget
-after the clock edge as it arrives at the block's registers, 689.3 ps after
-the ``clk`` pin on route-13's closed top.
+after the clock edge as it arrives at the block's registers, 680.4 ps after
+the ``clk`` pin on route-19's closed top.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 10 fF in the block's SDC. The top's SDC also sets the kit's 320 ps
@@ -312,9 +307,8 @@ Ring reset alone (``ring_rst_n``):
 
 Both resets alone in mid-traffic, with an access right after each, are the
 bench runs ``core_reset`` and ``ring_reset``, which pass in sign-off's
-bench. The four-state reset check on route-13's final netlists found every
-control output known after reset (8 outputs, core reset released at cycle
-32).
+bench. The four-state reset check on route-19's final netlists found every
+control output known after reset.
 
 Scan
 ----
@@ -334,27 +328,27 @@ the top's own, 2 and 3 pass through ``u_bank0``, and so on up to 10 and
    * - top's own
      - 0, 1
      - 2,384
-     - route-13
+     - route-19
    * - each bank
      - 2, 3 (``u_bank0``) to 8, 9 (``u_bank3``)
-     - 3,797
-     - route-13
+     - 3,845
+     - route-18
    * - ``u_rx``
      - 10, 11
      - 4,057
-     - route-13
+     - route-19
    * - whole block
      - 0 to 11
-     - 21,629
-     - route-13
+     - 21,821
+     - route-19
 
 In shift mode ``scan_en`` is held high and both clocks run at 10 ns. Every
 scan flop takes its scan input, and every clock gate, whose SE pin is on
 ``scan_en``, is open. ``scan_en`` must change only while the clocks are
 stopped, since no timing check covers its change against a running
 clock. Shift through every chain passed in a zero-delay simulation of
-route-13's final netlists, and sign-off timed the shift mode at the slow
-and fast corners on route-13's closed top.
+route-19's final netlists, and sign-off timed the shift mode at the slow
+and fast corners on route-19's closed top.
 
 Power
 -----
@@ -409,8 +403,8 @@ the banks) and 5 mW for each 64x256 macro (4 in ``u_rx``), 116 mW in all.
      - 1.73%
      - 2.01%
      - 2.5%
-     - 151.4 mW
-     - route-13
+     - 124.8 mW
+     - route-19
    * - ``cce_bank``
      - 0.19%
      - 0.16%
@@ -424,8 +418,8 @@ the banks) and 5 mW for each 64x256 macro (4 in ``u_rx``), 116 mW in all.
      - 26.5 mW
      - route-10
 
-Standard-cell power with no events and no cells was 11.4% of full load
-(4.113 against 35.972 mW, typical corner) on route-13's final netlists,
+Standard-cell power with no events and no cells was 11.1% of full load
+(4.001 against 35.938 mW, typical corner) on route-19's final netlists,
 against the specification's 15%.
 
 ECO revision
@@ -445,8 +439,8 @@ The ECO revision differs from the base in these points only:
   58 and removed 121, the repeaters of the old west route.
 
 On route-13 the ECO revision signed off with 30 checks passed, setup
-+9.1 ps and ``frx_valid`` +43.2 ps at 647 ps. Under the 320 ps transition
-limit it is open like its base (36 partition input pins over).
++9.1 ps and ``frx_valid`` +43.2 ps at 647 ps. On route-19's closed top its
+detailed route stopped on a pin without access, and it was not built.
 
 Hand-off views
 --------------
@@ -518,20 +512,18 @@ They stand in the GDS as empty cells, and their views come from the kit.
 Open items
 ----------
 
-- The top is not signed off. Route-13's closed top has 38 partition input
-  pins over the 320 ps transition limit at the slow corner (592 ps at
-  ``u_bank3/scan_in[0]``), and its ECO 36. Clean-1's top missed setup by
-  41.3 ps at ``u_rx/core_reset``, hold by 5.2 ps and the clock slew limit
-  at one register (138.8 ps). Route-14's base met the transition limit at
-  every partition pin but missed setup by 6.7 ps, hold by 19.9 ps, port
-  skew and clock slew, and its closure stage did not route clean.
-- Flat timing of the whole block missed on route-13 (setup -66.6 ps from
-  ``scan_in[8]`` into ``u_bank3``) and on route-14's base (setup -6.7 ps,
-  hold -24.6 ps at the slow corner).
-- The receive partition is 39.2% utilized against 55% (route-10).
+- The top is not signed off. Route-19's closed top passes every check
+  but the one that asks for the receive partition's present GDS to have
+  been judged by its own run, since that GDS was streamed again after the
+  partition's sign-off. The ECO revision on it is not built.
+- Flat timing of the whole block missed on route-19 (setup -33.8 ps from
+  ``scan_in[6]`` into ``u_bank2`` at the slow corner). The flat run counts
+  port budgets from the mean over every register of the flattened design,
+  83 ps after the top's own mean.
+- The receive partition is 39.2% utilized against 55% (route-19).
 - The tops' hand-off views have not been built from a routed top yet.
 - The top's SDC drives its clock pins with ``BUFx4_ASAP7_75t_R``, as it
   does every input, so the top's timing model counts that driver into its
   clock arcs. The partitions' models leave their clock pins undriven.
-- The insertion delay of ``ring_clk`` and of ``clk`` at the typical and fast
-  corners has not been recorded for any top.
+- The insertion delay of ``clk`` at the typical and fast corners has not
+  been recorded for any top.

@@ -871,3 +871,43 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 after 5 passes
      - not judged
      - ``route_19.rst``
+   * - route-19
+     - ``cce_top``
+     - closure, two rounds; sign-off FAIL only on port skew (97.5 ps at 3 of 314 registers, SS)
+     - +38.0 at sign-off
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 2,634
+     - ``route_19.rst``
+   * - route-19
+     - ``cce_rx``
+     - closure again for the trim's new script: same slacks, views the same bytes
+     - -213.5 flow SDC (``scan_en`` bound)
+     - not read
+     - +7.5 (FF)
+     - 0
+     - 0
+     - not judged
+     - ``route_19.rst``
+   * - route-19
+     - ``cce_top``
+     - closure with the tap of f2400b7, one round; sign-off FAIL on ``levels`` alone (28 passed)
+     - +27.8 at sign-off
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 2,634
+     - ``route_19.rst``
+   * - route-19
+     - ``cce_top_eco``
+     - ECO on the closed top: DRT-1231 twice; the retry's route started over and was stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 7,172 in the retry's first pass
+     - 1.21% cells added or moved
+     - ``route_19.rst``

@@ -55,19 +55,19 @@ cce_top,bench_load_start_ns,6379.21
 cce_top,bench_release_to_beat_cycles,10
 cce_top,bench_rx_cell_interval_cycles,4.007
 cce_top,bench_saturated_grants,81
-cce_top,cell_area_um2,2672.79
+cce_top,cell_area_um2,2633.66
 cce_top,core_area_um2,78231.8
 cce_top,die_area_um2,79450
 cce_top,excepted_endpoints,120
 cce_top,exceptions,8
-cce_top,hold_slack_ns,0.014359
+cce_top,hold_slack_ns,0.000792
 cce_top,max_delays_ns,1.176
 cce_top,period_ns,1.176
-cce_top,power_mw,151.406
-cce_top,setup_slack_ns,0.012644
-cce_top,synth_cells,13403
+cce_top,power_mw,124.771
+cce_top,setup_slack_ns,0.027789
+cce_top,synth_cells,13412
 cce_top,timed_endpoints,11606
-cce_top,wire_length_um,316014
+cce_top,wire_length_um,309476
 cce_top_eco,bench_cell_interval_cycles,6
 cce_top_eco,bench_event_interval_cycles,1
 cce_top_eco,bench_event_to_beat_cycles,18

@@ -11,7 +11,7 @@ manager and egress scheduler. It is built in ASAP7 at 850 MHz as four
 identical bank partitions (`cce_bank`), a receive partition (`cce_rx`) and a
 top level (`cce_top`), with 28 SRAM macros.
 
-![Top level routed on the 309.10 x 257.04 um die (route-19, routed, before closure): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
+![Top level routed and closed on the 309.10 x 257.04 um die (route-19): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
 **Status: the bank and the receive partition are signed off; the top and
 the ECO revision of the current RTL are not.** The RTL changed at d5e760b
@@ -19,14 +19,16 @@ for two faults that the bench's new tests show (`runs/route_17.rst`).
 Route-18 (`runs/route_18.rst`) laid out the bank with the scripts of
 12b8ef0, which gives SIGNOFF PASS with 27 checks, setup +55.8 ps and hold
 +1.5 ps. Route-19 (`runs/route_19.rst`) laid out the receive partition
-with the scripts of 1cf5a44, which gives SIGNOFF PASS with 27 checks,
-setup +44.1 ps and hold +10.3 ps. Both records are renewed. The top of the
-current RTL on these partitions was routed in route-19 with 0 violations,
-and its extraction read setup +10.9 ps and hold -15.9 ps (fast) ahead of
-the closure, whose first round was not finished. It is not closed or
-signed off, and its ECO revision was not built; the top figures below are
-route-15's, on the previous RTL. Open items stand in `signoff/pending`,
-and the history is in `runs/`.
+with the scripts of 1cf5a44 (SIGNOFF PASS, 27 checks, setup +44.1 ps, hold
++10.3 ps) and the top on both, closed with the clock trim of f2400b7. On
+that top every sign-off check but one passes: setup +27.8 ps (SS), hold
++0.8 ps (FF), port skew 48.6 ps, IR drop 2.01%, DRC and LVS. The one that
+fails, `levels`, finds the receive partition's GDS unjudged, because the
+partition's closure was run again for the trim change and streamed its GDS
+again with a new date after its sign-off; the layout and views are
+unchanged. The ECO revision stopped in its detailed route (DRT-1231) and
+was not built. Open items stand in `signoff/pending`, and the history is
+in `runs/`.
 
 ## Targets and results
 
@@ -37,25 +39,25 @@ and the history is in `runs/`.
 | Receive rate | at most 6.0 cycles a cell | 4.007 | bench `workload` |
 | Pick to first beat | at most 10 cycles | 9 (8 from the pick register) | RTL assertion, bench `latency` |
 | Coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage`, in CI |
-| Mutants | top 26 of 30, 14 of 20; bank the same | top 27 of 30, 18 of 20; bank 29 of 30, 15 of 20 | `signoff --only mutants`, in CI; route-17 bank sign-off |
-| Register clock slew | 60 ps at the typical corner | 34.8 ps, 0 of 2,384 pins over | route-15 sign-off, previous RTL |
+| Mutants | top 26 of 30, 14 of 20; bank the same | top 27 of 30, 18 of 20 (route-19 top); bank 29 of 30, 15 of 20 | `signoff --only mutants`, in CI; sign-off |
+| Register clock slew | 60 ps at the typical corner | 37.4 ps, 0 of 2,384 pins over | route-19 top sign-off |
 | Cells (synthesis) | bank about 20,000, receive 18,500, top 15,500 | 19,785, 14,768, 13,417 | route-17 |
 | Bank utilization | 53% | 55.1% routed (pending) | route-18, `scripts/check_floorplan.py --final` |
 | Receive utilization | 55% | 39.2% routed (pending; rx-3 reached 54.4% at global route but did not route) | route-19, `runs/rx_util_3.rst` |
 | Outline | about 1.2:1, die at most 79,500 um² | 309.10 x 257.04 um, 1.203:1, 79,450 um² | route-15 |
 | Plain channels | at most 12 um | 11.99 um | route-15, `scripts/check_floorplan.py` |
-| SLVT share | at most 35% | bank 10.1% (route-18), receive 16.6% (route-19), top 15.9% (route-15) |
-| Routing | no DRC violation | bank 0 (route-18), receive 0 (route-19); top 0 after each of the closure's three rounds (route-15) | route-18, route-19, route-15 |
+| SLVT share | at most 35% | bank 10.1% (route-18), receive 16.6% (route-19), top 18.8% (route-19) | `scripts/check_floorplan.py --final` |
+| Routing | no DRC violation | bank 0 (route-18), receive 0 (route-19), top 0 after the closure (route-19) | sign-off |
 | Partition setup and hold | not negative | bank +55.8 / +1.5 ps (route-18), receive +44.1 / +10.3 ps (route-19) | sign-off |
-| Top setup and hold | not negative | setup +13.1 ps (SS), hold +14.3 ps (FF), closed, extracted (route-15, previous RTL); route-19's routed base +10.9 / -15.9 ps extracted, not closed | route-15 sign-off; route-19 |
-| Top slew | 320 ps | 3 pins over: `esq_entry[20]` 323.4 ps (SS), `clock_gate_26/CLK` 321.0 ps (FF) | route-15 sign-off, previous RTL |
-| Port skew | 58.8 ps | top 72.3 ps at one of 314 port registers (route-15, previous RTL); bank 23.4 ps, 0 of 394 over (route-18); receive 23.5 ps (route-19) | sign-off |
-| Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.23% (route-18), receive 0.18% (route-19); top 1.73% (VSS), 2.01% (VDD) (route-15) | sign-off |
-| Flat timing | not negative, no pin over its limit | setup +7.1 ps, hold +7.7 ps; 3 pins over (400.9 ps at the net from `u_bank2/scan_out[0]`) | route-15, previous RTL, `scripts/flat_timing.tcl` |
-| Scan shift | every chain | 12 chains, 21,629 flops through every partition | route-15, previous RTL, `scripts/scan_shift.py` |
-| Reset | no control output unknown after reset | 8 outputs known | route-15, previous RTL, `scripts/reset_sim.py` |
-| Idle standard-cell power | at most 15% of full load | 11.2% (4.059 of 36.322 mW, typical, extracted) | route-15, previous RTL, `scripts/idle_power.py` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (27, route-19); top and ECO of the current RTL not signed off (route-15's top, previous RTL: FAIL, 27 passed) | route-18, route-19 |
+| Top setup and hold | not negative | setup +27.8 ps (SS), hold +0.8 ps (FF), closed, extracted | route-19 top sign-off |
+| Top slew | 320 ps | 286.7 ps worst (SS), 0 pins over | route-19 top sign-off |
+| Port skew | 58.8 ps | top 48.6 ps, 0 of 314 over (route-19); bank 23.4 ps, 0 of 394 over (route-18); receive 23.5 ps (route-19) | sign-off |
+| Static IR drop | 0.5% a partition, 2.5% at the top | bank 0.23% (route-18), receive 0.18% (route-19); top 1.73% (VSS), 2.01% (VDD) (route-19) | sign-off |
+| Flat timing | not negative, no pin over its limit | setup -33.8 ps at `u_bank2` from `scan_in[6]` (func, slow), hold +0.1 ps, no pin over (pending) | route-19, `scripts/flat_timing.tcl` |
+| Scan shift | every chain | 12 chains, 21,821 flops through every partition | route-19, `scripts/scan_shift.py` |
+| Reset | no control output unknown after reset | every control output known | route-19, `scripts/reset_sim.py` |
+| Idle standard-cell power | at most 15% of full load | 11.1% (4.001 of 35.938 mW, typical, extracted) | route-19, `scripts/idle_power.py` |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (27, route-19); top FAIL, 28 passed, `levels` failed (route-19); ECO not built | route-18, route-19 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -69,16 +71,21 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
 
 ## Open items
 
-- The top of the current RTL on route-18's bank and route-19's receive
-  partition: closure, sign-off, own checks and the ECO revision. With the
-  ICGx5 root gate it routed to 0 violations, and its extraction read setup
-  +10.9 ps and hold -15.9 ps at 34 fast endpoints, with port registers up
-  to 123.5 ps after the mean that the clock trim moves; the closure's first
-  round estimated +7.4 ps and +20.0 ps after its repair and was stopped in
-  its incremental route (`runs/route_19.rst`).
-- The top changes of 5ae97aa (port buffers beside their pins, partition
-  scan output buffers, repeaters after the second balance, the trim's move
-  of a port register to a nearby leaf) have not reached sign-off.
+- Top sign-off: every check passes on route-19's closed top except
+  `levels`, since the receive partition's GDS was streamed again after its
+  sign-off. The receive partition's sign-off and then the top's are to be
+  run again on the present GDS.
+- The ECO revision on route-19's closed top. Its detailed route stopped on
+  DRT-1231 twice (`ftx_data[122]_reg/D` on the first closed top,
+  `ftx_data[234]_reg/SI` on the second). With the retry of 8e22f12 the
+  cell moved and the route started again, but that route began over the
+  whole design (7,172 violations in its first pass) and was stopped at the
+  end of the session. Its cell share stood at 1.21% before the route.
+- Flat timing: setup -33.8 ps from `scan_in[6]` into `u_bank2` at the slow
+  corner. The flat run counts port budgets from the mean over every
+  register of the flattened design, 83 ps after the top's own mean that
+  sign-off counts from, and the path passes a 194 ps hold buffer inside the
+  bank.
 - The bank's utilization, 55.1% against 53%, after the RTL change and the
   scan enable split.
 - Receive utilization (third attempt missed, `runs/rx_util_3.rst`).
@@ -94,11 +101,12 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
   12 threads (`ORFS_ARGS`) against the Makefile's 7; the router gave the
   same database at 4 and 7 threads on the bank, but a rebuild at 7 was not
   run.
+- The build folder's closure stamps predate 8e22f12 and the Makefile's new
+  closure stamp, so the next `make final-cce_top` runs both closures again.
 - `make handoff` on the tops and a clean `make signoff` of this commit were
   not run.
 - The flow-only `scan_en` bound and the bank mutant survivors are unchanged
   (`doc/verification.rst`).
-- `doc/integration.rst` still gives route-13's top clock figures.
 
 ## Building
 
@@ -116,7 +124,7 @@ Debian's `rumur`.
 | `make final-cce_bank`, `make final-cce_rx` | a partition through its clock tree, route and GDS |
 | `make abstract-cce_bank`, `make abstract-cce_rx` | a partition's LEF and its Liberty view a corner, from its routed database |
 | `make final-cce_top` | the top on the partitions' views through its clock tree, route and GDS |
-| `make close-cce_top` (any level) | the closure stage on a routed level: a clock trim, repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS` (`cce_top`) |
+| `make close-cce_top` (any level) | the closure stage on a routed level: a clock trim, repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS` (`cce_rx`, `cce_top`) |
 | `make eco-cce_top` | the ECO revision, a script on the routed base top (`doc/eco.rst`) |
 | `make signoff` | every level from a clean checkout, `signoff run` on each, `make checks`, then `make handoff` |
 | `make handoff` | the hand-off views of both revisions in `build/handoff/` (`doc/integration.rst`) |
