@@ -23,20 +23,10 @@ set net_record [eco_record_nets]
 # partitions and macros. None of them is added, moved or resized here, so
 # that the tree keeps its balance. Registers may be resized: holding them
 # stops the buffering of nets that they load (RSZ-3006).
-proc drives_clock_net { inst } {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc clock_cells { } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![[$inst getMaster] isBlock] && [drives_clock_net $inst] } {
+    if { ![[$inst getMaster] isBlock] && [eco_drives_clock $inst] } {
       lappend cells $inst
     }
   }
@@ -56,7 +46,7 @@ proc clock_nets { } {
 proc frozen_state { } {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] isBlock] || [drives_clock_net $inst] } {
+    if { [[$inst getMaster] isBlock] || [eco_drives_clock $inst] } {
       dict set state [$inst getName] [eco_cell_state $inst]
     }
   }
