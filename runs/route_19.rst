@@ -283,7 +283,7 @@ for slack, electrical and clocks were removed:
 The receive partition's closure had streamed its GDS again after that
 partition's sign-off, so the top's level check found a GDS that no run of
 the partition had judged. The partition's layout and views are those that
-were signed off. The figures above went into ``runs/signoff.csv``.
+were signed off.
 
 Own checks on the final databases (``make -k checks-layout checks-scan
 checks-reset checks-flat checks-power``):
@@ -330,3 +330,20 @@ followed began over the whole design:
 
 It was stopped in its second pass to give the sign-off runs the machine.
 The ECO revision of the current RTL is therefore not built or signed off.
+
+The receive partition's sign-off was run again on its present GDS
+(``signoff run signoff/cce_rx.toml -j 4 --record``): SIGNOFF PASS with 27
+checks, setup +44.1 ps and hold +10.3 ps as before, and its figures in
+``runs/signoff.csv`` came out unchanged.
+
+A run of the top begun while the partition's run had emptied its folder
+failed on ``levels`` again, since the check reads the partition's report
+when the run starts. ``signoff run signoff/cce_top.toml -j 14 --record``
+after the partition's run:
+
+.. code-block:: none
+
+   SIGNOFF PASS cce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the figures above, which are now the top's record in
+``runs/signoff.csv``. The top of the current RTL is signed off.

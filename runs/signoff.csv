@@ -63,7 +63,7 @@ cce_top,exceptions,8
 cce_top,hold_slack_ns,0.000792
 cce_top,max_delays_ns,1.176
 cce_top,period_ns,1.176
-cce_top,power_mw,124.771
+cce_top,power_mw,151.31
 cce_top,setup_slack_ns,0.027789
 cce_top,synth_cells,13412
 cce_top,timed_endpoints,11606

@@ -13,20 +13,17 @@ top level (`cce_top`), with 28 SRAM macros.
 
 ![Top level routed and closed on the 309.10 x 257.04 um die (route-19): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
-**Status: the bank and the receive partition are signed off; the top and
-the ECO revision of the current RTL are not.** The RTL changed at d5e760b
+**Status: the bank, the receive partition and the top of the current RTL
+are signed off; the ECO revision is not.** The RTL changed at d5e760b
 for two faults that the bench's new tests show (`runs/route_17.rst`).
 Route-18 (`runs/route_18.rst`) laid out the bank with the scripts of
 12b8ef0, which gives SIGNOFF PASS with 27 checks, setup +55.8 ps and hold
 +1.5 ps. Route-19 (`runs/route_19.rst`) laid out the receive partition
 with the scripts of 1cf5a44 (SIGNOFF PASS, 27 checks, setup +44.1 ps, hold
-+10.3 ps) and the top on both, closed with the clock trim of f2400b7. On
-that top every sign-off check but one passes: setup +27.8 ps (SS), hold
-+0.8 ps (FF), port skew 48.6 ps, IR drop 2.01%, DRC and LVS. The one that
-fails, `levels`, finds the receive partition's GDS unjudged, because the
-partition's closure was run again for the trim change and streamed its GDS
-again with a new date after its sign-off; the layout and views are
-unchanged. The ECO revision stopped in its detailed route (DRT-1231) and
++10.3 ps) and the top on both, closed with the clock trim of f2400b7. The
+top gives SIGNOFF PASS with 29 checks: setup +27.8 ps (SS), hold +0.8 ps
+(FF), port skew 48.6 ps, IR drop 2.01%, DRC and LVS. All three records
+are renewed. The ECO revision stopped in its detailed route (DRT-1231) and
 was not built. Open items stand in `signoff/pending`, and the history is
 in `runs/`.
 
@@ -57,7 +54,7 @@ in `runs/`.
 | Scan shift | every chain | 12 chains, 21,821 flops through every partition | route-19, `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | every control output known | route-19, `scripts/reset_sim.py` |
 | Idle standard-cell power | at most 15% of full load | 11.1% (4.001 of 35.938 mW, typical, extracted) | route-19, `scripts/idle_power.py` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (27, route-19); top FAIL, 28 passed, `levels` failed (route-19); ECO not built | route-18, route-19 |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (27, route-19); top PASS (29, route-19); ECO not built | route-18, route-19 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -71,10 +68,6 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
 
 ## Open items
 
-- Top sign-off: every check passes on route-19's closed top except
-  `levels`, since the receive partition's GDS was streamed again after its
-  sign-off. The receive partition's sign-off and then the top's are to be
-  run again on the present GDS.
 - The ECO revision on route-19's closed top. Its detailed route stopped on
   DRT-1231 twice (`ftx_data[122]_reg/D` on the first closed top,
   `ftx_data[234]_reg/SI` on the second). With the retry of 8e22f12 the
