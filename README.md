@@ -72,8 +72,8 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
   DRT-1231 twice (`ftx_data[122]_reg/D` on the first closed top,
   `ftx_data[234]_reg/SI` on the second). With the retry of 8e22f12 the
   cell moved and the route started again, but that route began over the
-  whole design (7,172 violations in its first pass) and was stopped at the
-  end of the session. Its cell share stood at 1.21% before the route.
+  whole design (7,172 violations in its first pass) and was stopped to give
+  the sign-off runs the machine. Its cell share stood at 1.21% before the route.
 - Flat timing: setup -33.8 ps from `scan_in[6]` into `u_bank2` at the slow
   corner. The flat run counts port budgets from the mean over every
   register of the flattened design, 83 ps after the top's own mean that
@@ -94,8 +94,9 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
   12 threads (`ORFS_ARGS`) against the Makefile's 7; the router gave the
   same database at 4 and 7 threads on the bank, but a rebuild at 7 was not
   run.
-- The build folder's closure stamps predate 8e22f12 and the Makefile's new
-  closure stamp, so the next `make final-cce_top` runs both closures again.
+- The build folder's closure stamps predate 8e22f12, cfa655d and the
+  Makefile's new closure stamp (80a7d1b), so the next `make final-cce_top`
+  runs both closures again.
 - `make handoff` on the tops and a clean `make signoff` of this commit were
   not run.
 - The flow-only `scan_en` bound and the bank mutant survivors are unchanged
