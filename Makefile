@@ -239,6 +239,7 @@ eco-cce_top:
 
 .PHONY: eco-run
 eco-run:
+	rm -f $(ECO_HOME)/final.odb $(ECO_HOME)/final.gds
 	mkdir -p $(ECO_RESULTS)
 	cp build/cce_top/final.odb $(ECO_RESULTS)/eco_base.odb
 	cp build/cce_top/synth.v $(ECO_HOME)/synth.v
@@ -258,14 +259,16 @@ $(BUMPS): scripts/bump_sources.py flow/cce_top/pdn.tcl flow/cce_top/config.mk
 
 # SIGN-OFF
 # The top is built on views of the routed partitions, and the ECO revision
-# on the routed top. Every level's sign-off and every own check runs,
-# whatever an earlier one gave, and the target fails if any of them failed.
+# on the routed top. The ECO's build and cell count, every level's sign-off
+# and every own check run, whatever an earlier one gave, and the target
+# fails if any of them failed. An ECO that fails its build leaves no
+# database, so its sign-off fails too.
 .PHONY: signoff
 signoff: bumps
 	$(MAKE) -j 2 $(addprefix final-,$(PARTITIONS))
 	$(MAKE) final-cce_top
-	$(MAKE) eco-cce_top
 	status=0; \
+	$(MAKE) eco-cce_top || status=1; \
 	for level in $(LEVELS) cce_top_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
@@ -336,10 +339,10 @@ bench:
 PLACE_FAULTS = constraints_matching_nothing unconstrained_endpoints unclocked_registers \
   illegal_macros unconnected_supply_pins
 
-.PHONY: ci ci-bench ci-place ci-synth ci-early ci-floorplan
+.PHONY: ci ci-bench ci-place ci-synth ci-early ci-floorplan test-eco-retry
 ci:
 	$(MAKE) -j 3 ci-bench ci-place ci-synth
-	$(MAKE) ci-early ci-floorplan
+	$(MAKE) ci-early ci-floorplan test-eco-retry
 
 ci-bench:
 	signoff run signoff/cce_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
@@ -362,5 +365,17 @@ ci-early:
 ci-floorplan:
 	scripts/check_floorplan.py --self-test
 	scripts/check_floorplan.py cce_bank build/cce_bank/placed.odb
+
+# The route retry of the ECO and the closure (flow/common/eco.tcl) on a
+# small top. Under the closure's rule the ECO's register must be seen to
+# move, and the run to fail.
+test-eco-retry:
+	openroad -no_init -no_splash -exit tests/eco_retry.tcl
+	@mkdir -p build; ECO_RETRY_BAD=1 openroad -no_init -no_splash -exit tests/eco_retry.tcl \
+	  > build/eco_retry_bad.log 2>&1; \
+	if grep -q '^FAIL eco-register-again: keeps clock cell state_reg_0' build/eco_retry_bad.log \
+	  && grep -q '^ECO RETRY FAIL' build/eco_retry_bad.log; then \
+	  echo "tests/eco_retry.tcl fails with registers free to move, as it must"; \
+	else echo "FAIL tests/eco_retry.tcl did not fail with registers free to move"; exit 1; fi
 
 include flow/handoff.mk

@@ -83,12 +83,22 @@ The procedures of the round are in ``flow/common/eco.tcl``.
 8. The wires of every net whose pins changed or moved, or that has a new,
    moved or resized cell, are destroyed. Global and detailed routes follow.
    An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
-   without access point) at a cell that it did not change. The changed
-   cells beside that cell are then legalized again with a wider clearance,
-   or, with none beside it, the cell itself moves to the nearest free sites
-   of its row, and their nets are routed again, at most three times. Fill
-   and the supply connections follow, and the result is written as the
-   variant's ``6_1_fill.odb``.
+   without access point) at a cell that it did not change. Each such pin
+   is then cleared in the first way that applies: the changed cells beside
+   its cell are legalized again with a wider clearance; or the wire of the
+   pin's own net, a signal net of at most eight pins, is destroyed so that
+   the router reaches the pin again from the net's guide (once a pin); or
+   the pin's cell moves to the nearest free sites of its row, unless it is
+   a clock cell (a register, latch, clock gate or a cell on a clock net),
+   which the ECO never moves. The nets of every legalized or moved cell are
+   routed again, and the route starts over, at most three times. A pin
+   that none of these reaches is reported, and the stage stops when no pin
+   could be cleared. ``make test-eco-retry`` (in CI) runs these rules on a
+   small top (``tests/eco_retry.tcl``) and is seen to fail when the ECO's
+   registers are let move. The closure uses the same retry, but there only
+   a cell that drives a clock net stays in place. Fill and the supply
+   connections follow, and the result is written as the variant's
+   ``6_1_fill.odb``.
 9. The flow's own steps finish it (``do-6_report do-gds``), and the target
    copies ``final.odb``, ``final.gds`` and the base's synthesis netlist,
    which the ECO shares, into ``build/cce_top_eco``.

@@ -29,19 +29,10 @@ proc is_buffer { inst } {
     && [$master findMTerm Y] != "NULL" }]
 }
 
-# Registers, latches and the clock tree's cells. None of them changes here.
-proc is_clock_cell { inst } {
-  if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]] } {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
-      return 1
-    }
-  }
-  return 0
-}
+# Registers, latches and the clock tree's cells (eco_is_clock_cell in
+# eco.tcl) are not changed here, and the route's retry after a pin without
+# access point moves none of them either.
+set ::eco_fixed_cell eco_is_clock_cell
 
 # FIRST ROUND
 # The status pins move, their old route goes and their port buffers follow
@@ -301,7 +292,7 @@ proc port_cone { patterns } {
     dict set visited $net 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] || [is_clock_cell $inst] } {
+      if { [[$inst getMaster] isBlock] || [eco_is_clock_cell $inst] } {
         continue
       }
       if { $direction == "INPUT" && [$iterm isInputSignal] } {
@@ -463,7 +454,7 @@ proc split_driver { end name } {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if { [[$inst getMaster] isBlock] || [is_clock_cell $inst] } {
+    if { [[$inst getMaster] isBlock] || [eco_is_clock_cell $inst] } {
       continue
     }
     set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]

@@ -175,16 +175,26 @@ proc eco_unroute { nets } {
 
 # ROUTING AND FILL
 # An ECO's detailed route on a routed block can stop with DRT-1231, a pin
-# without access point. When changed cells stand beside the pin's cell,
-# they are legalized again with a wider clearance and their nets routed
-# again, and the route starts over. No net is ripped up for it: on route-14's
-# top the old retry destroyed the 101-pin scan enable net of present[41]_reg
-# and the route stalled. A pin with no changed cell beside it has its own
-# cell moved to the nearest free sites in its row, unless the cell drives a
-# clock net, and then legalized and routed again like the others: the ECO
-# on route-19's closed top stopped at ftx_data[234]_reg/SI, whose nearest
-# changed cell stood 2.5 um away. A pin that neither cure reaches stops the
-# stage.
+# without access point. Each pin that it names is cleared in the first of
+# these ways that applies, and the route starts over:
+# - changed cells beside the pin's cell are legalized again with a wider
+#   clearance, and their nets routed again;
+# - the wire of the pin's own net is destroyed, so that the router routes
+#   the net again from its guide to an access point as it finds them now.
+#   This is done once a pin, and only for a signal net of at most
+#   ::eco_reroute_pin_terms pins: route-14's top stalled when a 101-pin
+#   scan enable net was routed again for such a pin;
+# - the pin's own cell moves to the nearest free sites in its row, unless
+#   the test that ::eco_fixed_cell names holds it in place.
+# A pin that none of them reaches is reported, and the stage stops when no
+# pin could be cleared. The closure moves no cell that drives a clock net
+# (eco_drives_clock). The ECO sets ::eco_fixed_cell to eco_is_clock_cell,
+# which holds every register, latch and clock gate as well, since its cell
+# count admits no moved clock cell.
+set ::eco_fixed_cell eco_drives_clock
+set ::eco_reroute_pin_terms 8
+set ::eco_rerouted_pins [dict create]
+
 proc eco_pins_without_access { log } {
   set pins {}
   foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
@@ -204,6 +214,22 @@ proc eco_drives_clock { inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers, latches, clock gates and every cell with a pin on a clock
+# net: the clock cells that the ECO's cell count (scripts/eco_cells.py)
+# holds unchanged.
+proc eco_is_clock_cell { inst } {
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]] } {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
       return 1
     }
   }
@@ -264,44 +290,67 @@ proc eco_shift_to_free_sites { inst } {
   return 0
 }
 
+proc eco_pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The nets to route again, once the pins are cleared; an empty list when
+# no pin could be.
 proc eco_clear_pin_access { record pins } {
   set block [ord::get_db_block]
   set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set changed [eco_changed_cells $record]
   set crowding {}
+  set moved {}
+  set nets {}
   foreach iterm $pins {
-    set box [[$iterm getInst] getBBox]
-    foreach inst [eco_changed_cells $record] {
-      set other [$inst getBBox]
-      if { [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] \
-        && [$other xMin] < [$box xMax] + $reach && [$other xMax] > [$box xMin] - $reach } {
-        lappend crowding $inst
+    set name [eco_pin_name $iterm]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set beside {}
+    foreach other $changed {
+      set other_box [$other getBBox]
+      if { [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] \
+        && [$other_box xMin] < [$box xMax] + $reach && [$other_box xMax] > [$box xMin] - $reach } {
+        lappend beside $other
       }
     }
+    if { [llength $beside] > 0 } {
+      lappend crowding {*}$beside
+      continue
+    }
+    set net [$iterm getNet]
+    if { ![dict exists $::eco_rerouted_pins $name] && $net != "NULL" && ![$net isSpecial] \
+      && [$net getSigType] == "SIGNAL" \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] <= $::eco_reroute_pin_terms } {
+      dict set ::eco_rerouted_pins $name 1
+      lappend nets $net
+      utl::info FLW 1088 "$name: its net [$net getName] is routed again from its guide."
+      continue
+    }
+    if { [eco_is_own_cell $inst] && ![$::eco_fixed_cell $inst] && [eco_shift_to_free_sites $inst] } {
+      lappend moved $inst
+      utl::info FLW 979 "$name: [$inst getName] moved within its row."
+      continue
+    }
+    utl::warn FLW 1089 "$name: no changed cell beside it, its net routed again before or too large,\
+      and its cell held in place."
   }
   set crowding [lsort -unique $crowding]
-  if { [llength $crowding] == 0 } {
-    foreach iterm $pins {
-      set inst [$iterm getInst]
-      if { [eco_is_own_cell $inst] && ![eco_drives_clock $inst] && [eco_shift_to_free_sites $inst] } {
-        lappend crowding $inst
-      }
-    }
-    set crowding [lsort -unique $crowding]
-    if { [llength $crowding] == 0 } {
-      return {}
-    }
-    utl::info FLW 979 "[llength $crowding] cells of pins without access moved within their rows."
-  }
-  set nets {}
-  foreach inst $crowding {
+  set moved [lsort -unique $moved]
+  set cells [lsort -unique [concat $crowding $moved]]
+  foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
         lappend nets [$iterm getNet]
       }
     }
   }
-  eco_legalize $record $crowding
-  utl::info FLW 977 "[llength $crowding] changed cells beside pins without access legalized again."
+  if { [llength $cells] > 0 } {
+    eco_legalize $record $cells
+    utl::info FLW 977 "[llength $crowding] changed cells beside pins without access and\
+      [llength $moved] cells of such pins legalized again."
+  }
   return [lsort -unique $nets]
 }
 
@@ -322,8 +371,8 @@ proc eco_detailed_route { { record {} } } {
     global_route -start_incremental {*}$::incremental_route_args
     set nets [eco_clear_pin_access $record $pins]
     if { [llength $nets] == 0 } {
-      utl::error FLW 974 "[llength $pins] pins without access point, [[lindex $pins 0] getName] first,\
-        and no changed cell beside them."
+      utl::error FLW 974 "[llength $pins] pins without access point, [eco_pin_name [lindex $pins 0]] first,\
+        and none of them could be cleared."
     }
     eco_unroute $nets
     global_route -end_incremental {*}$::incremental_route_args

@@ -111,7 +111,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, the bank's flow through global placement with its checks, every level's synthesis and `signoff --early`, and the floorplan check |
+| `make ci` | the test command: bench with mutants, the bank's flow through global placement with its checks, every level's synthesis and `signoff --early`, the floorplan check and the route retry's test (`make test-eco-retry`) |
 | `make bench` | `signoff run signoff/cce_top.toml --only lock,design,bench` |
 | `make model` | the two Murphi models and their deliberate-fault runs |
 | `make place-cce_bank`, `make place-cce_rx` | a partition through placement and a trial global route |
@@ -120,7 +120,7 @@ Debian's `rumur`.
 | `make final-cce_top` | the top on the partitions' views through its clock tree, route and GDS |
 | `make close-cce_top` (any level) | the closure stage on a routed level: a clock trim, repair with extracted parasitics and an incremental route; `final-*` runs it for the levels in `CLOSED_LEVELS` (`cce_rx`, `cce_top`) |
 | `make eco-cce_top` | the ECO revision, a script on the routed base top (`doc/eco.rst`) |
-| `make signoff` | every level from a clean checkout, `signoff run` on each, `make checks`, then `make handoff` |
+| `make signoff` | every level from a clean checkout, the ECO revision, `signoff run` on each level and on the ECO, `make checks`, then `make handoff`; a failed ECO build or cell count fails the target but stops none of the sign-offs |
 | `make handoff` | the hand-off views of both revisions in `build/handoff/` (`doc/integration.rst`) |
 | `make checks` | the own checks on the final databases: floorplan, scan shift, four-state reset, flat timing, idle power, the ECO's cell count and fabric budget |
 | `make bumps` | the top's bump feed points for sign-off's drop analysis (`signoff/cce_top.bumps.toml`, generated) |
