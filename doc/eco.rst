@@ -90,7 +90,9 @@ The procedures of the round are in ``flow/common/eco.tcl``.
    the router reaches the pin again from the net's guide (once a pin); or
    the pin's cell moves to the nearest free sites of its row, unless it is
    a clock cell (a register, latch, clock gate or a cell on a clock net),
-   which the ECO never moves. The nets of every legalized or moved cell are
+   which the ECO never moves; or, for such a cell, the cells that abut it
+   in its row move instead, where they are not clock cells (once a pin).
+   The nets of every legalized or moved cell are
    routed again, and the route starts over, at most three times. A pin
    that none of these reaches is reported, and the stage stops when no pin
    could be cleared. ``make test-eco-retry`` (in CI) runs these rules on a

@@ -54,6 +54,12 @@ connect wide logic_1/Y {logic_20/A logic_21/A logic_22/A logic_23/A logic_24/A l
   logic_26/A logic_27/A logic_28/A}
 connect beside logic_41/Y {logic_60/A}
 
+# A logic cell that abuts the first register on its right.
+set abutting [$block findInst logic_239]
+$abutting setOrient R0
+$abutting setLocation [[[$block findInst state_reg_0] getBBox] xMax] 6750
+connect next logic_239/Y {logic_238/A}
+
 set record [eco_record_cells]
 proc clock_state { } {
   set state [dict create]
@@ -118,13 +124,17 @@ proc run_case { case rule pins nets moves { clock_moves {} } } {
 
 set eco_rule [expr { [info exists ::env(ECO_RETRY_BAD)] ? "eco_drives_clock" : "eco_is_clock_cell" }]
 
-# The ECO's rule. A register's data pin: its two-pin net is routed again
-# first; named again, the register stays and nothing is cleared.
-run_case eco-register-first $eco_rule {state_reg_0/D} {d0} {}
-run_case eco-register-again $eco_rule {state_reg_0/D} {} {}
-# A clock gate's enable, the same way.
+# The ECO's rule. A clock gate's enable: its two-pin net is routed again
+# first; named again, nothing is cleared, since only clock cells abut the
+# gate.
 run_case eco-gate-first $eco_rule {clock_gate_0/ENA} {enable} {}
 run_case eco-gate-again $eco_rule {clock_gate_0/ENA} {} {}
+# A register's data pin: its net first; named again, the register stays
+# and the logic cell that abuts it moves; named a third time, nothing is
+# cleared.
+run_case eco-register-first $eco_rule {state_reg_0/D} {d0} {}
+run_case eco-register-again $eco_rule {state_reg_0/D} {next} {logic_239}
+run_case eco-register-third $eco_rule {state_reg_0/D} {} {}
 # A logic cell on a net of ten pins: the net keeps its wires, the cell moves.
 run_case eco-logic-wide-net $eco_rule {logic_25/A} {wide} {logic_25}
 

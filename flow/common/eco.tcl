@@ -185,7 +185,9 @@ proc eco_unroute { nets } {
 #   ::eco_reroute_pin_terms pins: route-14's top stalled when a 101-pin
 #   scan enable net was routed again for such a pin;
 # - the pin's own cell moves to the nearest free sites in its row, unless
-#   the test that ::eco_fixed_cell names holds it in place.
+#   the test that ::eco_fixed_cell names holds it in place;
+# - the cells that abut a held cell in its row move to the nearest free
+#   sites instead, where that test does not hold them (once a pin).
 # A pin that none of them reaches is reported, and the stage stops when no
 # pin could be cleared. The closure moves no cell that drives a clock net
 # (eco_drives_clock). The ECO sets ::eco_fixed_cell to eco_is_clock_cell,
@@ -194,6 +196,7 @@ proc eco_unroute { nets } {
 set ::eco_fixed_cell eco_drives_clock
 set ::eco_reroute_pin_terms 8
 set ::eco_rerouted_pins [dict create]
+set ::eco_cleared_neighbours [dict create]
 
 proc eco_pins_without_access { log } {
   set pins {}
@@ -290,6 +293,31 @@ proc eco_shift_to_free_sites { inst } {
   return 0
 }
 
+# The own cells, placed and not held by ::eco_fixed_cell, that abut a cell
+# in its row, with at most one free site between.
+proc eco_abutting_cells { inst } {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set found {}
+  foreach other [$block getInsts] {
+    if { $other == $inst || ![eco_is_own_cell $other] || [$other getPlacementStatus] != "PLACED" \
+      || [$::eco_fixed_cell $other] } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { [$other_box yMin] != [$box yMin] || [$other_box yMax] != [$box yMax] } {
+      continue
+    }
+    set left_gap [expr { [$box xMin] - [$other_box xMax] }]
+    set right_gap [expr { [$other_box xMin] - [$box xMax] }]
+    if { ($left_gap >= 0 && $left_gap <= $site_width) || ($right_gap >= 0 && $right_gap <= $site_width) } {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
 proc eco_pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -333,8 +361,23 @@ proc eco_clear_pin_access { record pins } {
       utl::info FLW 979 "$name: [$inst getName] moved within its row."
       continue
     }
+    if { ![dict exists $::eco_cleared_neighbours $name] } {
+      dict set ::eco_cleared_neighbours $name 1
+      set shifted {}
+      foreach other [eco_abutting_cells $inst] {
+        if { [eco_shift_to_free_sites $other] } {
+          lappend shifted $other
+          lappend moved $other
+        }
+      }
+      if { [llength $shifted] > 0 } {
+        utl::info FLW 1090 "$name: [llength $shifted] cells beside [$inst getName], which stays, moved within\
+          its row."
+        continue
+      }
+    }
     utl::warn FLW 1089 "$name: no changed cell beside it, its net routed again before or too large,\
-      and its cell held in place."
+      its cell held in place and no cell beside it to move."
   }
   set crowding [lsort -unique $crowding]
   set moved [lsort -unique $moved]
