@@ -1,17 +1,4 @@
-# ROUTE RETRY AFTER A PIN WITHOUT ACCESS POINT
-# Runs eco_clear_pin_access (flow/common/eco.tcl), which clears the pins
-# that DRT-1231 names before the ECO's and the closure's detailed route
-# starts again, on the small top of the cell count's self-test
-# (tests/cases/eco_base.def), with rows and signal nets added here. Each
-# case names the pins, the rule that holds cells in place, the nets that
-# must be routed again and the cells that must move; every clock cell but
-# those named must stay as it was.
-#
-#   openroad -no_init -no_splash -exit tests/eco_retry.tcl
-#
-# With the environment variable ECO_RETRY_BAD set, the ECO's cases run
-# under the closure's rule, which lets registers move, and the run must
-# fail.
+# DESIGN
 set root [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
 set lef_dir $flow_home/platforms/asap7/lef
@@ -33,13 +20,14 @@ if { $site == "NULL" } {
   exit 1
 }
 
-# Rows of the base's pitch, flipped every other row as its cells are, from
-# the taps to the macro.
+# ROWS
+# Flipped every other row, as the base's cells are.
 for { set row 0 } { $row < 24 } { incr row } {
   set orient [expr { $row % 2 == 0 ? "MX" : "R0" }]
   odb::dbRow_create $block ROW_$row $site 1080 [expr { 1080 + 270 * $row }] $orient HORIZONTAL 520 54
 }
 
+# NETS
 proc connect { name driver loads } {
   set net [odb::dbNet_create $::block $name]
   foreach pin [concat [list $driver] $loads] {
@@ -54,12 +42,16 @@ connect wide logic_1/Y {logic_20/A logic_21/A logic_22/A logic_23/A logic_24/A l
   logic_26/A logic_27/A logic_28/A}
 connect beside logic_41/Y {logic_60/A}
 
-# A logic cell that abuts the first register on its right.
+# A logic cell abutting the first register.
 set abutting [$block findInst logic_239]
 $abutting setOrient R0
 $abutting setLocation [[[$block findInst state_reg_0] getBBox] xMax] 6750
 connect next logic_239/Y {logic_238/A}
 
+# CASES
+# Each case names the pins, the rule that holds cells in place, the nets
+# to route again and the cells that must move. Every other clock cell
+# must stay as it was.
 set record [eco_record_cells]
 proc clock_state { } {
   set state [dict create]
@@ -89,8 +81,6 @@ proc net_names { nets } {
   return [lsort $names]
 }
 
-# One call of the retry: the nets it returns, the cells it moved against
-# the record, and the clock cells that changed but are allowed to.
 proc run_case { case rule pins nets moves { clock_moves {} } } {
   set ::eco_fixed_cell $rule
   set before [clock_state]
@@ -122,9 +112,12 @@ proc run_case { case rule pins nets moves { clock_moves {} } } {
   }
 }
 
+# ECO_RETRY_BAD runs the ECO's cases under the closure's rule, which lets
+# registers move, so the run must fail.
 set eco_rule [expr { [info exists ::env(ECO_RETRY_BAD)] ? "eco_drives_clock" : "eco_is_clock_cell" }]
 
-# The ECO's rule. A clock gate's enable: its two-pin net is routed again
+# ECO RULE
+# A clock gate's enable: its two-pin net is routed again
 # first; named again, nothing is cleared, since only clock cells abut the
 # gate.
 run_case eco-gate-first $eco_rule {clock_gate_0/ENA} {enable} {}
@@ -138,14 +131,16 @@ run_case eco-register-third $eco_rule {state_reg_0/D} {} {}
 # A logic cell on a net of ten pins: the net keeps its wires, the cell moves.
 run_case eco-logic-wide-net $eco_rule {logic_25/A} {wide} {logic_25}
 
-# The closure's rule. A register's data pin: its net first, then the
+# CLOSURE RULE
+# A register's data pin: its net first, then the
 # register moves, and its nets, the clock leaf's too, are routed again. A
 # clock buffer's pin on a clock net is neither routed again nor moved.
 run_case close-register-first eco_drives_clock {state_reg_1/D} {d1} {}
 run_case close-register-again eco_drives_clock {state_reg_1/D} {clk_leaf d1} {state_reg_1} {state_reg_1}
 run_case close-clock-buffer eco_drives_clock {clkbuf_0_clk/A} {} {}
 
-# A changed cell beside the pin: that cell is legalized again and its nets
+# CHANGED CELL BESIDE THE PIN
+# That cell is legalized again and its nets
 # routed again, before any other cure.
 [$block findInst logic_41] swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_R]
 run_case changed-cell-beside $eco_rule {logic_42/A} {beside} {}
