@@ -534,9 +534,54 @@ dict for { endpoint pin } $split_ends {
 repair_hold [expr { [share_left $cell_record] - 5 }]
 estimate_nets [eco_nets_to_route $cell_record $net_record]
 
+# THRESHOLD VOLTAGE SWAPS
+# A cell that only took another threshold voltage keeps its footprint and
+# pin shapes, so its routed wires still connect. It is held in place as if
+# unchanged, and its nets are not routed again: moved by the padding and
+# routed again, 119 such swaps in the congested east region left 37
+# violations that the detailed route did not clear.
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc same_footprint { old_name master } {
+  set old [[ord::get_db] findMaster $old_name]
+  return [expr { $old != "NULL" && [$old getWidth] == [$master getWidth] \
+    && [$old getHeight] == [$master getHeight] && [pin_shapes $old] == [pin_shapes $master] }]
+}
+
+proc route_record { record } {
+  set swapped 0
+  foreach inst [eco_changed_cells $record] {
+    set name [$inst getName]
+    if { ![dict exists $record $name] } {
+      continue
+    }
+    set before [dict get $record $name]
+    set now [eco_cell_state $inst]
+    if { [lrange $before 1 end] == [lrange $now 1 end] && [same_footprint [lindex $before 0] [$inst getMaster]] } {
+      dict set record $name $now
+      incr swapped
+    }
+  }
+  utl::info FLW 1091 "$swapped cells that only changed threshold voltage keep their place and wires."
+  return $record
+}
+
+set route_cells [route_record $cell_record]
+
 # LEGALIZATION
-eco_legalize $cell_record
-estimate_nets [eco_nets_to_route $cell_record $net_record]
+eco_legalize $route_cells
+estimate_nets [eco_nets_to_route $route_cells $net_record]
 report_ports "Fabric ports at $::env(FABRIC_DELAY) ps, after repair" {ftx_* frx_*}
 report_ports "Status ports on the south edge, after repair" {esq_*}
 
@@ -552,7 +597,7 @@ if { [catch { exec $::env(PROJECT_ROOT)/scripts/eco_cells.py $::env(RESULTS_DIR)
 utl::report $count
 
 # ROUTING
-eco_unroute [eco_nets_to_route $cell_record $net_record]
-eco_route $cell_record
+eco_unroute [eco_nets_to_route $route_cells $net_record]
+eco_route $route_cells
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
