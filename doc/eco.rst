@@ -78,10 +78,14 @@ The procedures of the round are in ``flow/common/eco.tcl``.
    stand in this pass, so a cut register-to-register path through a new
    hold buffer is not checked for setup here. Sign-off checks it.
 7. The new and resized cells are legalized with all others LOCKED and
-   PLACED again after it. ``scripts/eco_cells.py`` counts the placed ECO
+   PLACED again after it. A cell that only changed threshold voltage has
+   the same footprint and pin shapes as before (checked against the
+   LEF), so it is held like an unchanged cell and its wires stay. On the
+   clean-2 top, legalizing and routing the fabric repair's 119 OA211x2
+   swaps again left 37 route violations in the east region. ``scripts/eco_cells.py`` counts the placed ECO
    against the base before the long route and stops the run if it fails.
 8. The wires of every net whose pins changed or moved, or that has a new,
-   moved or resized cell, are destroyed. Global and detailed routes follow.
+   moved or resized cell other than such a swap, are destroyed. Global and detailed routes follow.
    An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
    without access point) at a cell that it did not change. Each such pin
    is then cleared in the first way that applies: the changed cells beside

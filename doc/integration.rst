@@ -9,8 +9,10 @@ deliver two revisions of the top: the base, and the ECO revision for the
 next chip floorplan. The partitions are the same in both.
 
 The partitions of the current RTL are signed off (bank route-18, receive
-partition route-19), and so is the top, closed on them in route-19. The
-ECO revision on it is not built yet. Figures
+partition route-19), and so is the top, closed on them in route-19. A
+clean build (clean-2) gives the same sign-off figures for all three. The
+ECO revision on that top is built and routed, and its sign-off fails only
+on the frozen pin order at ``icm_valid``. Figures
 below name the run that made them. Those that rest on the SRAMs'
 typical-only views are estimates.
 
@@ -432,13 +434,15 @@ The ECO revision differs from the base in these points only:
   (191.388 to 198.828 um on route-8's top). Every other pin, the outline
   and the supply layers V7 to M9 are those of the base, as the ECO's
   sign-off checks against the base database.
-- The clock tree is frozen, and the partitions are untouched. Route-13's
-  ECO added 6 and moved 81 of the base's 16,376 own cells (0.53%), resized
-  58 and removed 121, the repeaters of the old west route.
+- The clock tree is frozen, and the partitions are untouched. Clean-2's
+  ECO added 10 and moved 86 of the base's 16,064 own cells (0.60%),
+  resized 134 (127 of them threshold-voltage swaps that keep their wires)
+  and removed 147, the repeaters of the old west route.
 
-On route-13 the ECO revision signed off with 30 checks passed, setup
-+9.1 ps and ``frx_valid`` +43.2 ps at 647 ps. On route-19's closed top its
-detailed route stopped on a pin without access, and it was not built.
+On clean-2 the ECO revision passed 29 sign-off checks, with setup +26.7 ps
+at SS and hold +1.1 ps at FF. It failed the frozen check's pin order at
+``icm_valid``, whose neighbour on the west edge was ``esq_entry[77]``, and
+is not signed off.
 
 Hand-off views
 --------------

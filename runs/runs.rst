@@ -911,3 +911,43 @@ judged before the clock tree. Area is standard-cell area in um².
      - 7,172 in the retry's first pass
      - 1.21% cells added or moved
      - ``route_19.rst``
+   * - clean-2
+     - ``cce_bank``, ``cce_rx``
+     - rebuilt from RTL in an empty folder at seven threads; sign-off PASS, 27 passed each, record unchanged
+     - +55.8 and +44.1 at sign-off
+     - 0
+     - +1.5 and +10.3 at sign-off
+     - not judged
+     - 0 at sign-off
+     - 3,233.3 and 3,252.3
+     - ``clean_2.rst``
+   * - clean-2
+     - ``cce_top``
+     - rebuilt on clean-2's partitions, closure met in one round; sign-off PASS, 29 passed, record unchanged
+     - +27.8 at sign-off
+     - 0
+     - +0.8 at sign-off (FF)
+     - not judged
+     - 0 after the route and the closure; 0 at sign-off
+     - 2,633.7 top cells
+     - ``clean_2.rst``
+   * - clean-2 ECO
+     - ``cce_top_eco``
+     - ECO with the retry of 3a2d7a9; DRT-1231 cured, route stalled
+     - not read
+     - not read
+     - not read
+     - 0
+     - 37 after 30 passes
+     - 10 added, 184 moved (1.21%)
+     - ``clean_2.rst``
+   * - clean-2 ECO
+     - ``cce_top_eco``
+     - ECO with threshold-voltage swaps kept in place (c0e64e5); sign-off FAIL, 29 passed (frozen pin order)
+     - +26.7 at sign-off
+     - 0
+     - +1.1 at sign-off (FF)
+     - 0
+     - 0 after 4 passes; 0 at sign-off
+     - 10 added, 86 moved (0.60%)
+     - ``clean_2.rst``

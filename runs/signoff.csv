@@ -78,16 +78,16 @@ cce_top_eco,bench_load_start_ns,6379.21
 cce_top_eco,bench_release_to_beat_cycles,10
 cce_top_eco,bench_rx_cell_interval_cycles,4.007
 cce_top_eco,bench_saturated_grants,81
-cce_top_eco,cell_area_um2,2653.66
+cce_top_eco,cell_area_um2,2606.48
 cce_top_eco,core_area_um2,78231.8
 cce_top_eco,die_area_um2,79450
 cce_top_eco,excepted_endpoints,120
 cce_top_eco,exceptions,8
-cce_top_eco,hold_slack_ns,0.0144
+cce_top_eco,hold_slack_ns,0.001121
 cce_top_eco,max_delays_ns,1.176
 cce_top_eco,period_ns,1.176
-cce_top_eco,power_mw,151.37
-cce_top_eco,setup_slack_ns,0.009078
-cce_top_eco,synth_cells,13403
+cce_top_eco,power_mw,151.267
+cce_top_eco,setup_slack_ns,0.026746
+cce_top_eco,synth_cells,13412
 cce_top_eco,timed_endpoints,11606
-cce_top_eco,wire_length_um,299231
+cce_top_eco,wire_length_um,293005

@@ -14,18 +14,23 @@ top level (`cce_top`), with 28 SRAM macros.
 ![Top level routed and closed on the 309.10 x 257.04 um die (route-19): four banks around the spine, the packer upper right, the receive partition lower right](runs/cce_top_routed.png)
 
 **Status: the bank, the receive partition and the top of the current RTL
-are signed off; the ECO revision is not.** The RTL changed at d5e760b
-for two faults that the bench's new tests show (`runs/route_17.rst`).
-Route-18 (`runs/route_18.rst`) laid out the bank with the scripts of
-12b8ef0, which gives SIGNOFF PASS with 27 checks, setup +55.8 ps and hold
-+1.5 ps. Route-19 (`runs/route_19.rst`) laid out the receive partition
-with the scripts of 1cf5a44 (SIGNOFF PASS, 27 checks, setup +44.1 ps, hold
-+10.3 ps) and the top on both, closed with the clock trim of f2400b7. The
-top gives SIGNOFF PASS with 29 checks: setup +27.8 ps (SS), hold +0.8 ps
-(FF), port skew 48.6 ps, IR drop 2.01%, DRC and LVS. All three records
-are renewed. The ECO revision stopped in its detailed route (DRT-1231) and
-was not built. Open items stand in `signoff/pending`, and the history is
-in `runs/`.
+are signed off, and a clean build gives them again; the ECO revision is
+built and routed but not signed off.** The RTL changed at d5e760b for two
+faults that the bench's new tests show (`runs/route_17.rst`). Clean-2
+(`runs/clean_2.rst`) rebuilt every level from RTL in an empty build folder
+at the Makefile's thread counts, with the scripts of d9b0e0e. Each level's
+sign-off gave the same record as route-18's bank and route-19's receive
+partition and top: the bank SIGNOFF PASS with 27 checks (setup +55.8 ps,
+hold +1.5 ps), the receive partition PASS with 27 (setup +44.1 ps, hold
++10.3 ps), and the top PASS with 29 (setup +27.8 ps at SS, hold +0.8 ps
+at FF, port skew 48.6 ps, IR drop 2.01%, DRC and LVS). The ECO revision on
+that top (c0e64e5) adds 10 and moves 86 of the top's 16,064 own cells
+(0.60%), changes no clock cell and routes with no violation. Its sign-off
+passes 29 checks (setup +26.7 ps at SS, hold +1.1 ps at FF, port skew
+50.3 ps, IR drop 2.01%, DRC and LVS) and fails only on the frozen pin
+order, at one pin that the move of the status pins leaves first on the
+west edge. Open items stand in
+`signoff/pending`, and the history is in `runs/`.
 
 ## Targets and results
 
@@ -54,7 +59,7 @@ in `runs/`.
 | Scan shift | every chain | 12 chains, 21,821 flops through every partition | route-19, `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | every control output known | route-19, `scripts/reset_sim.py` |
 | Idle standard-cell power | at most 15% of full load | 11.1% (4.001 of 35.938 mW, typical, extracted) | route-19, `scripts/idle_power.py` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (27, route-18); receive PASS (27, route-19); top PASS (29, route-19); ECO not built | route-18, route-19 |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (27); receive PASS (27); top PASS (29); ECO FAIL on frozen pin order only (pending) | clean-2 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -68,12 +73,11 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
 
 ## Open items
 
-- The ECO revision on route-19's closed top. Its detailed route stopped on
-  DRT-1231 twice (`ftx_data[122]_reg/D` on the first closed top,
-  `ftx_data[234]_reg/SI` on the second). With the retry of 8e22f12 the
-  cell moved and the route started again, but that route began over the
-  whole design (7,172 violations in its first pass) and was stopped to give
-  the sign-off runs the machine. Its cell share stood at 1.21% before the route.
+- The ECO's frozen pin order: `icm_valid` keeps its place and shape, but
+  its predecessor on the west edge, `esq_entry[77]`, moves south with the
+  other status pins, so sign-off counts its order as changed. Listing it
+  under `frozen.except`, as the check's help suggests, would also drop its
+  shape from the pins check, and is not done (pending, clean-2).
 - Flat timing: setup -33.8 ps from `scan_in[6]` into `u_bank2` at the slow
   corner. The flat run counts port budgets from the mean over every
   register of the flattened design, 83 ps after the top's own mean that
@@ -90,15 +94,9 @@ The tests `resync_sweep` and `refresh_restart` fail on the RTL before it.
   stopped on DRT-1231 at a pin that it had not touched, and then routed the
   whole design again. The stalls were cured by blockages ahead of the
   detailed route instead.
-- The partitions' detailed routes of route-18 and route-19 ran at 8, 11 and
-  12 threads (`ORFS_ARGS`) against the Makefile's 7; the router gave the
-  same database at 4 and 7 threads on the bank, but a rebuild at 7 was not
-  run.
-- The build folder's closure stamps predate 8e22f12, cfa655d and the
-  Makefile's new closure stamp (80a7d1b), so the next `make final-cce_top`
-  runs both closures again.
-- `make handoff` on the tops and a clean `make signoff` of this commit were
-  not run.
+- `make handoff` on the tops was not run (the partitions' views were
+  written in clean-2), and `make signoff` was not run as one command:
+  clean-2 ran its steps one by one.
 - The flow-only `scan_en` bound and the bank mutant survivors are unchanged
   (`doc/verification.rst`).
 
