@@ -176,13 +176,10 @@ gds_inputs = $(call results,$(1))/6_final.def $(if $(filter cce_top,$(1)),$(fore
 # parasitics, in a variant of its own that the flow's report and GDS steps
 # then finish, and that variant gives the level's final database. It first
 # trims the extracted clock tree where port registers or a clock pin's slew
-# stand near their limits (flow/common/clock_trim.tcl). On route-12's top
-# its incremental route stood at 208 violations from its eighth pass on
-# (runs/route_10.rst), on route-13's it routed clean (runs/route_13.rst),
-# and on route-14's it stood at 2,822 in the spine (runs/route_14.rst).
-# The receive partition's route on the tree stage of 5ae97aa left hold at
-# -0.1 ps at the slow corner from scan_in[0] to the chain's first register,
-# which the flow's repair had left at +10 ps on global-route parasitics.
+# stand near their limits (flow/common/clock_trim.tcl). The receive
+# partition is closed too, because its hold from scan_in[0] to the chain's
+# first register, met on global-route parasitics, can miss on the
+# extraction.
 CLOSED_LEVELS = cce_rx cce_top
 closed = build/$(1)/results/asap7/$(1)/close
 orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -190,9 +187,8 @@ orfs_close = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=close NUM_CORES=$(threads_$(1)) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
 
 # The closed layout's GDS is streamed again on its own when a partition's
-# GDS changes. Each stream carries a new date, and while the base GDS stood
-# among the closure's inputs, a partition streamed again restarted the
-# top's whole closure.
+# GDS changes. The base GDS is not among the closure's inputs, because each
+# stream carries a new date and would restart the top's whole closure.
 close_inputs = $(call results,$(1))/6_final.odb flow/common/close.tcl \
   flow/common/eco.tcl flow/common/clock_trim.tcl flow/sdc/$(1).sdc
 close_gds_inputs = $(call closed,$(1))/6_final.def \
@@ -259,22 +255,29 @@ $(BUMPS): scripts/bump_sources.py flow/cce_top/pdn.tcl flow/cce_top/config.mk
 
 # SIGN-OFF
 # The top is built on views of the routed partitions, and the ECO revision
-# on the routed top. The ECO's build and cell count, every level's sign-off
-# and every own check run, whatever an earlier one gave, and the target
-# fails if any of them failed. An ECO that fails its build leaves no
-# database, so its sign-off fails too.
+# on the routed top. The ECO's build and cell count, every level's sign-off,
+# every own check and the hand-off views run, whatever an earlier one gave.
+# The last lines give each level's verdict and the steps that failed, and
+# the target fails if any step failed. An ECO that fails its build leaves
+# no database, so its sign-off fails too.
+verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$(1)/report.json
 .PHONY: signoff
 signoff: bumps
 	$(MAKE) -j 2 $(addprefix final-,$(PARTITIONS))
 	$(MAKE) final-cce_top
-	status=0; \
-	$(MAKE) eco-cce_top || status=1; \
+	failed=; verdicts=; \
+	$(MAKE) eco-cce_top || failed="$$failed eco-cce_top"; \
 	for level in $(LEVELS) cce_top_eco; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	  verdicts="$$verdicts $$level $$($(call verdict,$$level) || echo without a report),"; \
 	done; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
+	for check in $(CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	echo "make signoff: verdicts$${verdicts%,}"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: no step failed"
 
 # OWN CHECKS
 # What the project's targets need and sign-off does not measure, on the
@@ -285,8 +288,9 @@ FINAL = $(foreach level,$(1),build/$(level)/final.odb)
 final_netlist = build/$(1)/results/asap7/$(1)/$(if $(filter $(1),$(CLOSED_LEVELS)),close,base)/6_final.v
 FLAT_INPUTS = $(foreach level,$(LEVELS),--netlist $(level)=$(call final_netlist,$(level)) \
   --spef $(level)=$(basename $(call final_netlist,$(level))).spef)
-.PHONY: checks checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
-checks: checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
+CHECKS = checks-layout checks-scan checks-reset checks-flat checks-power checks-eco
+.PHONY: checks $(CHECKS)
+checks: $(CHECKS)
 
 checks-layout:
 	scripts/check_floorplan.py --self-test
