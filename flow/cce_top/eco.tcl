@@ -234,11 +234,10 @@ global_route -end_incremental
 # SECOND ROUND
 # The routed base is timed on its own extraction, as at sign-off, and only
 # the nets that the ECO changes are estimated from their global routes. The
-# database's guides serve the first estimate of a session alone: after the
-# first round's incremental route, an estimate from global routes covered
+# database's guides serve the first estimate of a session alone. After the
+# first round's incremental route, an estimate from global routes covers
 # only that round's nets, and the rest of the top, its clock tree included,
-# read as bare pins (351 hold misses down to -95 ps, against sign-off's 15
-# down to -9 ps).
+# reads as bare pins with hold misses that sign-off does not see.
 file mkdir $::env(OBJECTS_DIR)
 set base_spef $::env(OBJECTS_DIR)/eco_base.spef
 extract_in_own_session $::env(RESULTS_DIR)/eco_base.odb $base_spef
@@ -381,11 +380,12 @@ repair_hold [expr { [share_left $cell_record] - 40 }]
 
 # Setup paths that neither start at a fabric input nor end at a fabric
 # output are cut for the fabric repair, which therefore comes after the SDC
-# has been written. The base's own misses (fst_ready_reg, -60.9 ps, and the
-# root clock gate's enable, -46.9 ps) lie outside the repair's scope, and as
-# the worst endpoints they ended it with the fabric paths short of the 20 ps
-# margin. Removing the cuts again (unset_path_exceptions) had not ended
-# after six minutes on the top.
+# has been written. At the ECO's budget the base's own worst endpoints (at
+# fst_ready_reg and the root clock gate's enable) lie outside the repair's
+# scope, and while they are timed the repair stops at them with the fabric
+# paths short of the 20 ps margin. The cuts are never removed in this
+# session, because unset_path_exceptions runs for many minutes on the top.
+# The SDC written above holds none of them.
 proc outside_fabric_paths { } {
   set other_inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -425,10 +425,10 @@ estimate_nets [eco_nets_to_route $cell_record $net_record]
 # SPLIT DRIVERS
 # A fabric path that the repair leaves short can pass a gate at its largest
 # size that drives several loads, whose net the resizer fails to buffer
-# (RSZ-0075): on route-8's top, the AOI21x1 ahead of three clock gate
-# enables, with an 85 ps slew. The gate with the slowest output on the path is
-# copied, and the copy drives the path's load alone. Each endpoint is split
-# once, and the cuts above keep the search to fabric paths.
+# (RSZ-0075), such as an AOI21x1 ahead of several clock gate enables. The
+# gate with the slowest output on the path is copied, and the copy drives
+# the path's load alone. Each endpoint is split once, and the cuts above
+# keep the search to fabric paths.
 proc fabric_path_ends { margin } {
   set ends {}
   foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
@@ -527,19 +527,19 @@ dict for { endpoint pin } $split_ends {
 
 # LAST HOLD REPAIR
 # The fabric setup repair speeds paths that the hold repair above had
-# left with little slack (ftx_ready to ftx_data[65]_reg, -6.9 ps at SS
-# after the route). Hold buffers are added again, within the share less
-# five for legalization. The setup cuts still stand here, so a cut path
-# through a new hold buffer is not checked for setup until sign-off.
+# left with little slack (from ftx_ready into ftx_data). Hold buffers are
+# added again, within the share less five for legalization. The setup cuts
+# still stand here, so a cut path through a new hold buffer is not checked
+# for setup until sign-off.
 repair_hold [expr { [share_left $cell_record] - 5 }]
 estimate_nets [eco_nets_to_route $cell_record $net_record]
 
 # THRESHOLD VOLTAGE SWAPS
 # A cell that only took another threshold voltage keeps its footprint and
 # pin shapes, so its routed wires still connect. It is held in place as if
-# unchanged, and its nets are not routed again: moved by the padding and
-# routed again, 119 such swaps in the congested east region left 37
-# violations that the detailed route did not clear.
+# unchanged, and its nets are not routed again, because such swaps moved
+# by the padding and routed again in the congested east region leave
+# violations that the detailed route does not clear.
 proc pin_shapes { master } {
   set shapes {}
   foreach mterm [$master getMTerms] {

@@ -107,8 +107,9 @@ proc eco_release { held } {
 # LEGALIZATION
 # Cells that are as they were stand LOCKED while the placer legalizes, so
 # that only new, moved and resized cells move, and are PLACED again after it.
-# A changed cell keeps a site clear on each side: route-14's closure put one
-# against present[41]_reg, whose SE pin then had no access point (DRT-1231).
+# A changed cell keeps a site clear on each side, because one placed
+# against a neighbour can leave that neighbour's pin with no access point
+# (DRT-1231).
 set ::eco_padding_sites 1
 proc eco_legalize { record { wide {} } } {
   set held {}
@@ -182,8 +183,8 @@ proc eco_unroute { nets } {
 # - the wire of the pin's own net is destroyed, so that the router routes
 #   the net again from its guide to an access point as it finds them now.
 #   This is done once a pin, and only for a signal net of at most
-#   ::eco_reroute_pin_terms pins: route-14's top stalled when a 101-pin
-#   scan enable net was routed again for such a pin;
+#   ::eco_reroute_pin_terms pins, because routing a large net such as a
+#   scan enable again can stall the route;
 # - the pin's own cell moves to the nearest free sites in its row, unless
 #   the test that ::eco_fixed_cell names holds it in place;
 # - the cells that abut a held cell in its row move to the nearest free
@@ -424,9 +425,8 @@ proc eco_detailed_route { { record {} } } {
   utl::error FLW 975 "The ECO's detailed route stopped three times."
 }
 
-# A stalled route keeps its count from pass to pass, so the passes are
-# bounded: route-14's closure stood at 2,822 violations from the eighth
-# pass to the 64th.
+# A stalled route keeps its violation count from pass to pass, so the
+# passes are bounded.
 set ::eco_route_passes 30
 proc eco_route { { record {} } } {
   if { ![info exists ::incremental_route_args] } {
@@ -444,9 +444,9 @@ proc eco_route { { record {} } } {
 
 # EXTRACTION
 # Extraction rewrites every wire that it reads in its own order, and drops
-# pieces that the detailed router needs: on the top, the router then found
-# 375,000 violations and broken routes on nets that no repair had touched.
-# Each database is therefore extracted in a session of its own.
+# pieces that the detailed router needs, which then finds violations and
+# broken routes on nets that no repair touched. Each database is therefore
+# extracted in a session of its own.
 proc extract_in_own_session { odb spef } {
   set commands {
     if { [catch {
