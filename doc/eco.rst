@@ -112,7 +112,7 @@ resizer builds its trees from the session's global routes, which do not
 reach the pins of unchanged nets, and ``repair_design`` on the wide
 unchanged nets stops with RSZ-0074 ("found route to 1 pins, expected 43").
 The base splits its scan enable nets before its tree, which leaves them
-margin for the ECO's routes beside them: the clean-2 ECO's worst slew is
+margin for the ECO's routes beside them: the clean-3 ECO's worst slew is
 285.6 ps at SS against 320 ps, with no pin over.
 
 Cell count

@@ -9,11 +9,11 @@ deliver two revisions of the top: the base, and the ECO revision for the
 next chip floorplan. The partitions are the same in both.
 
 The partitions of the current RTL are signed off (bank route-18, receive
-partition route-19), and so is the top, closed on them in route-19. A
-clean build (clean-2) gives the same sign-off figures for all three. The
-ECO revision on that top is built and routed, and its sign-off fails only
-on the frozen pin order at ``icm_valid``. Figures
-below name the run that made them. Those that rest on the SRAMs'
+partition route-19), and so is the top, closed on them in route-19.
+``make signoff`` on a clean checkout (clean-3) gives the same sign-off
+figures for all three. The ECO revision on that top is built and routed,
+and its sign-off is open only on the frozen pin order at ``icm_valid``.
+Figures below name the run that made them. Those that rest on the SRAMs'
 typical-only views are estimates.
 
 Outline and layers
@@ -431,18 +431,18 @@ The ECO revision differs from the base in these points only:
   place of 530 ps.
 - ``esq_valid``, ``esq_ready`` and ``esq_entry[77:0]`` stand on the south
   edge on M5, below the 7.7 um channel between ``u_bank3`` and ``u_rx``
-  (191.388 to 198.828 um on route-8's top). Every other pin, the outline
+  (pin centres from 191.388 to 198.828 um in clean-3). Every other pin, the outline
   and the supply layers V7 to M9 are those of the base, as the ECO's
   sign-off checks against the base database.
-- The clock tree is frozen, and the partitions are untouched. Clean-2's
+- The clock tree is frozen, and the partitions are untouched. Clean-3's
   ECO added 10 and moved 86 of the base's 16,064 own cells (0.60%),
   resized 134 (127 of them threshold-voltage swaps that keep their wires)
   and removed 147, the repeaters of the old west route.
 
-On clean-2 the ECO revision passed 29 sign-off checks, with setup +26.7 ps
-at SS and hold +1.1 ps at FF. It failed the frozen check's pin order at
-``icm_valid``, whose neighbour on the west edge was ``esq_entry[77]``, and
-is not signed off.
+In clean-3 the ECO revision passes 30 sign-off checks, with setup
++27.3 ps at SS and hold +1.1 ps at FF. Its frozen check fails the pin
+order at ``icm_valid``, whose neighbour on the west edge in the base is
+``esq_entry[77]``, so the revision is not signed off.
 
 Hand-off views
 --------------
@@ -514,13 +514,16 @@ They stand in the GDS as empty cells, and their views come from the kit.
 Open items
 ----------
 
-- The ECO revision on route-19's closed top is not built or signed off.
+- The ECO revision is not signed off: its frozen pin order fails at
+  ``icm_valid`` (clean-3).
+- The ECO's 647 ps fabric budget is checked by ``scripts/eco_budget.tcl``,
+  since sign-off's ``sdc`` check holds those ports to 530 ps.
 - Flat timing of the whole block missed on route-19 (setup -33.8 ps from
   ``scan_in[6]`` into ``u_bank2`` at the slow corner). The flat run counts
   port budgets from the mean over every register of the flattened design,
   83 ps after the top's own mean.
-- The receive partition is 39.2% utilized against 55% (route-19).
-- The tops' hand-off views have not been built from a routed top yet.
+- The bank is 55.1% utilized against 53% (route-18), and the receive
+  partition 39.2% against 55% (route-19).
 - The top's SDC drives its clock pins with ``BUFx4_ASAP7_75t_R``, as it
   does every input, so the top's timing model counts that driver into its
   clock arcs. The partitions' models leave their clock pins undriven.

@@ -951,3 +951,33 @@ judged before the clock tree. Area is standard-cell area in um².
      - 0 after 4 passes; 0 at sign-off
      - 10 added, 86 moved (0.60%)
      - ``clean_2.rst``
+   * - clean-3
+     - ``cce_bank``, ``cce_rx``
+     - ``make signoff`` as one command from an empty folder; sign-off PASS, 28 passed each, within 2% of the record
+     - +55.8 and +44.1 at sign-off
+     - 0
+     - +1.5 and +10.3 at sign-off
+     - not judged
+     - 0 at sign-off
+     - 3,233.2 and 3,252.3
+     - ``clean_3.rst``
+   * - clean-3
+     - ``cce_top``
+     - closure met in one round; sign-off PASS, 30 passed, within 2% of the record
+     - +27.8 at sign-off
+     - 0
+     - +0.8 at sign-off (FF)
+     - not judged
+     - 0 after the route and the closure; 0 at sign-off
+     - 2,633.7 top cells
+     - ``clean_3.rst``
+   * - clean-3 ECO
+     - ``cce_top_eco``
+     - ECO of e60bba1 in 18 minutes; sign-off OPEN, 30 passed (frozen pin order open)
+     - +27.3 at sign-off
+     - 0
+     - +1.1 at sign-off (FF)
+     - 0
+     - 0 after 4 passes; 0 at sign-off
+     - 10 added, 86 moved (0.60%)
+     - ``clean_3.rst``
