@@ -1,8 +1,11 @@
 Clean build, clean-3
 ====================
 
-Clean-3 is ``make signoff SIGNOFF_JOBS=14``, run once as one command on a
-checkout of e60bba1 with an empty build folder. It built every level from
+Clean-3 is ``make signoff SIGNOFF_JOBS=14``, run once as one command with
+an empty build folder, on the tree of e60bba1. The comment edits of
+a482913 and the pending row of e60bba1 were committed while the run
+built the partitions, before the closure, the ECO and the sign-offs that
+read those files had started. It built every level from
 RTL at the Makefile's thread counts, built the ECO revision, ran
 ``signoff run`` on the four configurations without ``--record`` (so the
 ``record`` item compared each run with ``runs/signoff.csv``), ran each own
